@@ -1,0 +1,157 @@
+Uelzen-BIN design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. Each finding below came with a
+failing case worked through the plan. R1 to R10 are from the first round and
+were fixed in the plan before the RTL. R11 to R15 are from a second reading
+of the plan and were fixed in the specification.
+
+The last column names the testbench run (``+test=`` name), assertion or
+returns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Lists interleaved the four slices, so every list boundary split a
+       64-byte line between slices. Eight tiles with 4 entries each gave 16
+       beats for 32 IDs, 2 updates a cycle in pass two.
+     - serious
+     - Lists ordered by region (slice, write-combining half). Pass one keeps
+       half totals and the scan keeps eight running sums.
+     - ``workload`` (pass-two rate), and the committed coherent case whose
+       lines inside a region must all leave full
+   * - R2
+     - Screen-sized boxes touch 256 tiles of a half between two IDs of one
+       tile, so every ID misses and leaves in its own line (0.5 updates a
+       cycle with two-beat lines).
+     - serious
+     - Not removable by any buffer of this size. Half-empty lines go out as
+       one beat (about 1 update a cycle). The rate is measured and stated.
+     - ``screen`` (prints its pass-two rate)
+   * - R3
+     - Eight credits a lane covered a 7-cycle loop only while no spare
+       latency cycle held a station. With stations the loop reached 13
+       cycles and the rate fell to 4.9 updates a cycle.
+     - serious
+     - Exactly one top station on lanes and on credit returns. 16 credits and
+       16 FIFO entries a lane.
+     - ``workload`` at full rate, with the front end's credit-counter
+       assertion (never below 0, never above 16)
+   * - R4
+     - A miss with every line of a half busy either overwrote a slot of the
+       victim before read-out or waited up to 8 cycles, past the 12-cycle
+       bound. Nine one-tile records on nine lines of one half show it.
+     - serious
+     - Eviction ahead keeps one free line a half, so a miss allocates at
+       once. The bound is stated for at most one miss in 8 cycles a half.
+     - ``many_lines`` (latency and every list entry)
+   * - R5
+     - The overflow check needed base + count, but the word held only
+       {cursor, count}. Read literally it flagged every correct list.
+     - serious
+     - Pass two decrements ``count`` as it increments ``cursor``. An update
+       that finds ``count`` zero is dropped and flagged.
+     - ``overflow`` (flag, ``DROPPED``, no write outside the tile's list)
+   * - R6
+     - A reset of one domain alone broke the toggle handshakes: an APB reset
+       mid-pass looked like a new command, and a core reset replayed the
+       last one.
+     - serious
+     - Each reset synchronized into the other domain, crossings held idle
+       while either side is in reset, receivers load their edge detector
+       from the synchronized toggle, and ``CMD`` writes during core reset end
+       with ``apb_pslverr``.
+     - ``reset_core`` and ``reset_apb`` (each reset alone in mid-traffic, an
+       access in the first cycle after it ends)
+   * - R7
+     - A core reset in the middle of a burst dropped WVALID before its
+       handshake and left the fabric one beat off.
+     - serious
+     - ``rst_n`` is the AXI interface's reset, shared with the fabric's port.
+     - ``reset_core`` (reset during a burst with ``axi_wready`` low, then a
+       full pass with the right burst count)
+   * - R8
+     - Macro power alone (79 mW) used up the top's 1.5% IR share with point
+       feeds on a 40 um grid, and with the partitions' 1.0% the slices
+       reached about 3.1%.
+     - serious
+     - Split 0.7% partition and 1.8% top. Each feed covers a 16 um length of
+       its M9 strap.
+     - IR analysis of each level at sign-off, and the drop of each partition
+       added to the top's
+   * - R9
+     - Partitions sized before the scan swap ended at 55 to 56% against 52
+       and 54%.
+     - serious
+     - Utilization defined on the final layout within one point, with every
+       flop sized at scan-flop area.
+     - the floorplan check on each placed partition
+   * - R10
+     - A 12 um band between the slice rows needed 384 to 535 east-west wires
+       against 437 M4 and M6 tracks, because only M7 crosses a partition.
+     - serious
+     - Write master moved between slices 1 and 3, list and eviction pins on
+       the slices' east edges, the west band carries only the lanes to slices
+       1 and 3 (about 180 wires).
+     - the top's global-route overflow and track use in the west band and
+       the write-master region
+   * - R11
+     - The east edge of slices 1 and 3, with 411 eviction and list pins each,
+       faced a strip of about 3 um at the die edge (40 + 12 + 82 + 36 + 82 =
+       252 of 255 um). The slice closes alone and the top fails to route.
+     - serious
+     - A 12 um plain east channel. The die is 264 um wide and 211.2 um high.
+     - the floorplan check (channel widths, pin sides), and the top's global
+       route in the east channel
+   * - R12
+     - A core reset of 4 cycles between two ``pclk`` edges was never seen by
+       the APB domain, so a waiting ``CMD`` write was never answered and the
+       bus hung.
+     - serious
+     - Each domain's internal reset is held until the other domain has
+       sampled it and answered. Both ends of every crossing stay idle until
+       then.
+     - ``reset_core`` (a 4-cycle core reset while a ``CMD`` write waits)
+   * - R13
+     - The flush could run while IDs still waited in a slice's lane FIFO
+       under AXI back-pressure, because ``last`` reached only the front end.
+       Those IDs then sat in lines that nothing evicted.
+     - serious
+     - Slices report idle. The scan and the flush start only after the
+       record with ``last`` is expanded, every credit is back and every slice
+       has reported idle for four cycles.
+     - ``axi_stress`` (back-pressure during pass two, every list entry
+       checked)
+   * - R14
+     - The plan did not say when the core takes its copy of ``list_addr``.
+       One reading lost it to a core reset, the other let an APB reset move
+       a running pass to address 0.
+     - serious
+     - An accepted start copies every setting into the core, where it holds
+       until the next start. A core reset clears the copies, and an APB reset
+       leaves them.
+     - ``reset_apb`` (APB reset during pass two, lists at the right
+       addresses) and ``reset_core``
+   * - R15
+     - The tile-table entry was given both as ``{count, base}`` and as "base
+       in the upper word", which disagree by Verilog's rules. A reader built
+       outside the block could take either.
+     - moderate
+     - Entry defined by bit and byte position: count in [31:0] at offset 0,
+       base in [63:32] at offset 4.
+     - every run that checks the table against the reference model's
+       expected table
+
+The reviewers also checked and found sound: every full window gives each
+slice two updates in different banks, halves and lanes; one forward covers
+back-to-back updates to one tile; the bank cycle needs about 700 of 938 ps at
+SS with the 10% SRAM derate; the latency table gives 9 of 12 cycles; 64-byte
+bursts never cross 4 KB; macros, cell total and chain counts agree.

@@ -1,0 +1,348 @@
+Uelzen-BIN design plan
+======================
+
+Uelzen-BIN builds the per-tile primitive lists of the GPU's binning pass, one
+block per geometry front end. The screen is 64 x 32 tiles of 32 x 32 pixels
+(2,048 tiles). Pass one counts, for every tile, the primitives whose bounding
+box covers it. The list-base scan turns the counts into contiguous list bases
+and writes a tile table. Pass two writes every primitive ID at its tile's
+cursor and increments the cursor. Lists leave through a 256-bit AXI4 write
+master, and software runs the passes over APB. Ports, registers and the
+behaviour seen at them are specified in the Uelzen-BIN interface document.
+
+The block is built in ASAP7 at 1.066 GHz (0.938 ns). It is hierarchical: the
+front end (one copy) and the bin slice (one netlist and one layout, four
+copies) are hardened partitions placed by the top.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Copies
+     - Cells (estimate)
+     - SRAMs
+     - Signal layers
+   * - ``uelzen_bin`` (top)
+     - 1
+     - 12,000 of its own
+     - none of its own
+     - M1 to M7
+   * - ``front_end``
+     - 1
+     - 18,000
+     - 2 x fakeregfile_128x64
+     - M1 to M6
+   * - ``bin_slice``
+     - 4
+     - 22,000
+     - 4 x fakeregfile_128x64, 2 x fakeregfile_64x64
+     - M1 to M6
+
+The block holds about 118,000 cells and 26 SRAM macros. M8 and M9 carry power
+only.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - core
+     - ``clk``
+     - 0.938 ns
+     - 10 ns
+   * - APB
+     - ``pclk`` (top only)
+     - 5 ns, asynchronous to ``clk``
+     - 10 ns, asynchronous to ``clk``
+
+The core clock is one eighth of the memory data rate (two LPDDR5X-8533 x16
+channels, 34 GB/s), so one 32-byte beat a cycle matches the write port. In
+``shift`` the scan enable is 1 by case analysis, ``test_mode`` is 1, and
+every scan flop shifts. Setup uncertainty is 28 ps and hold uncertainty 8 ps
+for every clock in both modes, with 5% OCV early and late. Setup is signed off
+at SS (0.63 V, 100 C), hold at SS and FF. The SRAM views are typical only, so
+they carry a further 10% derate, and figures that rest on them are estimates.
+
+Resets ``rst_n`` and ``presetn`` are asynchronous at the pins and are
+synchronized into their own domains, and each into the other. A domain's
+internal reset is held until the other domain has sampled it, so a short
+pulse of one reset can't leave a crossing half done. All flops have a
+synchronous reset or none, because the ASAP7 scan flops have no asynchronous
+reset. The core reset reaches the partitions through a two-stage register
+pipeline.
+
+Units and pipeline
+------------------
+
+Front end (west). An input register with skid takes records on the
+valid/ready link. A 256-record FIFO in the two 128x64 SRAMs (address bit 7
+selects the SRAM) is bypassed when empty. The tile expander walks each box
+in windows of 4 columns by 2 rows, one window a cycle, and gives each slice
+at most two updates a window, on lane 0 (even local column) and lane 1 (odd).
+Each lane has an output register and a credit counter.
+
+Bin slice. Each lane has a 16-entry input FIFO, bypassed when empty, that
+returns one credit per entry freed. Four count banks, each a 128x64 SRAM,
+hold {cursor, count} of 128 tiles with a read-modify-write pipeline: read
+address in one cycle, and in the next the read data, a forward from the update
+still being written, the increment, the write-back and the result register.
+The forward lets one tile take an update every cycle. Two counters hold the
+totals of the two write-combining halves. The write-combining buffer has
+``WCB_LINES`` lines of 64 bytes, half in each of two halves, each half one
+64x64 SRAM with bit mask (8 words a line). Tags, slot masks and ages are
+flops. Lines are evicted when full, at the flush, and ahead of need, so that a
+miss always allocates at once.
+
+Top. The scan engine reads the eight half totals, forms the region offsets,
+and then in 512 steps reads the count of tile t of every slice, writes the
+four bases back as cursors and sends the step's table beat. The center merge
+in the arm joins the evictions of slices 0 and 2. The write master, between
+slices 1 and 3, merges that stream with slices 1 and 3 and the table beats
+(two grants in four for the merged stream) into AXI4 bursts of one or two
+beats. The APB block holds the registers in the ``pclk`` domain and crosses
+to the core by toggle handshakes with held data.
+
+Latency
+~~~~~~~
+
+Pass two without contention, in ``clk`` edges after the edge that accepts a
+record:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - record in the input register, FIFO bypassed
+   * - 2
+     - window and lane tiles registered in the expander
+   * - 3
+     - front-end lane output registers
+   * - 4
+     - top lane station (every slice, so that lanes stay aligned)
+   * - 5
+     - slice lane register, input FIFO bypassed
+   * - 6
+     - bank read address
+   * - 7
+     - bank data, forward and cursor register
+   * - 8
+     - tag compare and line select
+   * - 9
+     - ID written into the write-combining SRAM
+
+The requirement is at most 12 edges, so three cycles are left for register
+stations that layout may need. The bound holds while a half sees at most one
+miss in 8 cycles, because eviction ahead keeps a free line.
+
+Credit depth
+~~~~~~~~~~~~
+
+A lane's credit loop runs from the front-end lane register through the top
+station, the slice input register and FIFO, the slice's credit register and
+the top's credit station back to the counter: 6 cycles with the stations
+above. One more station each way adds 2, and the three spare latency cycles
+at most 3 more, so the loop stays within 13 cycles. With 16 credits and 16
+FIFO entries a lane, a loop of up to 16 cycles keeps one update a cycle on
+every lane, which leaves 3 cycles of margin over 13.
+
+Throughput
+~~~~~~~~~~
+
+Pass one sustains eight updates a cycle when boxes fill whole windows,
+because every bank and every lane takes one update a cycle. Pass two is bound
+by the write port: eight IDs a cycle are 32 bytes, one AXI beat a cycle, so
+it reaches eight only while every evicted line is full. Region ordering makes
+that true for a stream of coherent small primitives, the normal binning
+load. Screen-sized boxes touch every tile of a half between two IDs of one
+tile, so each ID leaves in a line of its own and pass two falls to about one
+update a cycle. That case is measured by the testbench and reported.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Per level
+     - Total
+   * - record FIFO
+     - fakeregfile_128x64 (8.36 x 33.6 um)
+     - 2 in ``front_end``
+     - 2
+   * - count banks
+     - fakeregfile_128x64
+     - 4 in ``bin_slice``
+     - 16
+   * - write-combining halves
+     - fakeregfile_64x64 (8.36 x 28.0 um)
+     - 2 in ``bin_slice``
+     - 8
+
+Each macro stands behind a wrapper (``sram_128x64``, ``sram_64x64``). The
+simulation models are the project's own and return X on a read that meets a
+write to the same word in the same cycle, so the design never depends on that
+case. Clock gates (ICGx1 with its test enable from ``scan_en``) and
+synchronizers also stand behind wrappers.
+
+Floorplan
+---------
+
+Data flows west to east: records enter on the west edge, lists leave on the
+east edge, and APB is on the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Size (first cut)
+   * - ``front_end``
+     - west edge, centered
+     - 40 x 122 um
+   * - slices 0 and 2
+     - west column, 0 north (R0), 2 south (MX)
+     - 82 x 90 um each
+   * - slices 1 and 3
+     - east column, 1 north (R0), 3 south (MX)
+     - 82 x 90 um each
+   * - west channel
+     - between the front end and the west column
+     - 12 um
+   * - west band
+     - between slices 0 and 2
+     - 12 um, lanes to slices 1 and 3
+   * - arm
+     - between the slice columns, full height
+     - 36 um: keep-out, scan engine, center merge, reset and crossing logic,
+       APB block at the south edge
+   * - write-master region
+     - between slices 1 and 3, out to the east edge
+     - 20 um: write master and AXI port registers
+   * - east channel
+     - between slices 1 and 3 and the east die edge
+     - 12 um, eviction and list wires of slices 1 and 3
+   * - keep-out
+     - on the arm's center line, one third of the die height below the
+       north edge
+     - 30 x 30 um, no cells and no signal routing on M1 to M7
+
+Only M7 (vertical) can cross a partition at the top, so every east-west top
+wire runs in the west band, the arm, the write-master region or the east
+channel. A slice's pins sit near the corner where its band edge meets its
+west or east edge: update lanes on the west edge, eviction and list ports on
+the east edge, and clock, reset, control and scan on the band edge. Mirroring
+slices 2 and 3 about X keeps these corners facing the band, so one layout
+serves all four places. The east edge of slices 1 and 3 faces the die edge.
+Their 411 eviction and list wires each must turn there towards the
+write-master region, which needs the 12 um east channel (about 330 M3, 250 M5
+and 190 M7 tracks, against some 275 in the 3 um that the first cut left).
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+Utilization is standard-cell area (taps included, fill and decap left out)
+over core area less macro area, on the final layout: 52% in the slice and
+54% in the front end, each within one point. Every flop is counted at
+scan-flop area (SDFHx1, 0.365 um2, against 0.292 um2 for DFFHQNx1), because
+scan is swapped in after the floorplan. At the first-cut outlines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Core
+     - Macros
+     - Free
+     - Cell area at target
+   * - ``bin_slice``
+     - 82 x 90 = 7,380 um2
+     - 4 x 280.9 + 2 x 234.1 = 1,592 um2
+     - 5,788 um2
+     - 3,010 um2 at 52%
+   * - ``front_end``
+     - 40 x 122 = 4,880 um2
+     - 2 x 280.9 = 562 um2
+     - 4,318 um2
+     - 2,332 um2 at 54%
+
+At the estimated cell counts this is about 0.137 um2 a cell in the slice and
+0.130 in the front end. The outlines are recomputed from the first
+synthesized netlists, with scan-flop area.
+
+Die
+~~~
+
+With the east channel the die is 40 + 12 + 82 + 36 + 82 + 12 = 264 um wide.
+The east column needs 90 + 20 + 90 = 200 um and the west column
+90 + 12 + 90 = 192 um, so the height is set by the 5:4 ratio: 264 / 1.25 =
+211.2 um. The keep-out's center lies 70.4 um below the north edge.
+
+Clock, power and test
+---------------------
+
+The ``clk`` pin is on the south edge at the arm. The top's tree runs up the
+arm and feeds each partition's clock pin, balanced against the partitions'
+own insertion delay, so that skew across both levels stays within 100 ps.
+SRAM clock pins hang on the register tree. ``pclk`` feeds the APB block
+alone.
+
+Partitions carry their grid up to M6 and expose power pins on M6, with M5
+straps across the SRAMs. The top adds M7 straps over the partitions' M6 pins
+and an M8/M9 mesh over the die, crossing the keep-out. The supply is fed on
+a 40 um bump grid that stands for the SoC's bumps, each feed covering a 16 um
+length of its M9 strap. The static IR-drop limit of 2.5% per rail is split
+0.7% inside a partition and 1.8% at the top, because the top's grid carries
+the whole block's current over the thin M9. At the typical corner (0.7 V)
+that is 4.9 mV and 12.6 mV. Macro power is taken as 3.5 mW per 128x64 and
+2 mW per 64x64 macro, 79 mW for the 26 macros.
+
+Scan flops are swapped in after the floorplan and stitched by location after
+the first global placement, per clock domain, with a lockup latch where a
+chain changes clock tree. Each partition has 4 chains. The top has 4 core
+chains and 1 APB chain, and brings the partitions' 20 chains out on their
+own ports (25 in all). Vt use is LVT for flops, clock buffers and most logic,
+SLVT on critical paths (at most 35% of cells at each level), and RVT where
+leakage can be recovered.
+
+Budgets
+-------
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input and output delay
+   * - ``prim_``
+     - ``clk``
+     - 40%, 375 ps
+   * - ``axi_``
+     - ``clk``
+     - 55%, 516 ps
+   * - ``apb_``, ``irq``
+     - ``pclk``
+     - 40%, 2.0 ns
+   * - every port in ``shift``
+     - 10 ns
+     - 40%, 4.0 ns
+
+Ports are driven by BUFx4_ASAP7_75t_L. Loads are 5 fF, and 10 fF on
+``axi_``. Every partition port is registered within the partition. A path
+between partitions is split 35% in the launching partition, 30% on the top
+and 35% in the capturing one (328, 281 and 328 ps). A partition input is
+therefore constrained with an input delay of 65% of the period (610 ps) and a
+partition output with an output delay of 65%. Flat timing with extracted
+parasitics across both levels reports each partition port's arrival against
+its budget in all four slice places.
