@@ -8,7 +8,7 @@ were fixed in the plan before the RTL. R11 to R15 are from a second reading
 of the plan and were fixed in the specification.
 
 The last column names the testbench run (``+test=`` name), assertion or
-returns.
+layout run that covers the finding.
 
 .. list-table::
    :header-rows: 1
