@@ -83,16 +83,16 @@ def same_tile_burst(stream):
     return "back-to-back records on tiles (20, 9) and (21, 9)", records, None
 
 
-@case(5, "half_lines")
-def half_lines(stream):
+@case(5, "many_lines")
+def many_lines(stream):
     # twelve tiles of region 0 with 16 entries each, one line a tile
     tiles = [(4 * k, 0) for k in range(12)]
     records = [stream.tile(x, y) for _ in range(16) for x, y in tiles]
     return "one-tile records round robin on twelve lines of one half", records, None
 
 
-@case(6, "screen_boxes")
-def screen_boxes(stream):
+@case(6, "screen")
+def screen(stream):
     records = [
         stream.box(0, TILES_X - 1, 0, TILES_Y - 1),
         stream.box(0, TILES_X - 1, 0, TILES_Y - 1),
@@ -117,8 +117,8 @@ def coherent(stream):
     return "coherent small primitives over tiles 16..31 x 8..15", records, None
 
 
-@case(8, "overflow_more")
-def overflow_more(stream):
+@case(8, "overflow")
+def overflow(stream):
     generator = random.Random(8)
     pass1 = []
     for _ in range(24):
@@ -139,8 +139,8 @@ def overflow_more(stream):
     return "pass two carries more records than pass one counted", pass1, pass2
 
 
-@case(9, "overflow_fewer")
-def overflow_fewer(stream):
+@case(9, "unwritten")
+def unwritten(stream):
     generator = random.Random(9)
     pass1 = []
     for _ in range(30):

@@ -76,9 +76,9 @@ class ReviewCasesTest(unittest.TestCase):
         self.assertEqual(sorted(e.line for e in leaving), sorted(inside))
         self.assertTrue(all(e.mask == 0xFFFF and e.cause == "full" for e in leaving))
 
-    def test_half_lines_spread(self):
-        records = binner.read_records(CASES / "half_lines.pass2.hex")
-        result = case_result("half_lines")
+    def test_many_lines_spread(self):
+        records = binner.read_records(CASES / "many_lines.pass2.hex")
+        result = case_result("many_lines")
         lines = set()
         for record in records[:12]:
             tile = binner.locate(record.x_min, record.y_min)
@@ -89,23 +89,23 @@ class ReviewCasesTest(unittest.TestCase):
         self.assertNotIn(None, result.entries)
 
     def test_screen_boxes(self):
-        values = summary("screen_boxes")
+        values = summary("screen")
         self.assertEqual(values["list_entries"], 2 * binner.TILES + 62 * 30)
-        result = case_result("screen_boxes")
+        result = case_result("screen")
         self.assertGreater(len(result.evictions()), 2 * len(result.lines()))
 
-    def test_overflow_more(self):
-        values = summary("overflow_more")
+    def test_overflow(self):
+        values = summary("overflow")
         self.assertGreater(values["records_pass2"], values["records_pass1"])
         self.assertGreater(values["dropped"], 0)
         self.assertEqual(values["overflow"], 1)
         self.assertEqual(values["updates_pass2"] - values["dropped"], values["list_entries"])
 
-    def test_overflow_fewer(self):
-        values = summary("overflow_fewer")
+    def test_unwritten(self):
+        values = summary("unwritten")
         self.assertLess(values["records_pass2"], values["records_pass1"])
         self.assertEqual((values["dropped"], values["overflow"]), (0, 0))
-        self.assertGreater(case_result("overflow_fewer").entries.count(None), 0)
+        self.assertGreater(case_result("unwritten").entries.count(None), 0)
 
     def test_empty_boxes(self):
         records = binner.read_records(CASES / "empty_boxes.pass1.hex")
