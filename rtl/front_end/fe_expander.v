@@ -7,7 +7,7 @@ module fe_expander (
     output wire        record_take,
     input  wire        issue,
     output wire [7:0]  lane_valid,
-    output wire [71:0] lane_tile,
+    output wire [63:0] lane_tile,
     output wire [31:0] lane_id,
     output wire        idle
 );
@@ -28,7 +28,7 @@ module fe_expander (
     reg  [3:0]  rows_left;
     reg         last_row;
     reg  [7:0]  tile_valid;
-    reg  [71:0] tile_index;
+    reg  [63:0] tile_index;
     reg  [31:0] tile_id;
 
     wire last_window = box_empty | (last_column & last_row);
@@ -109,7 +109,7 @@ module fe_expander (
     wire [3:0] y_next = y_high + 4'd1;
     wire second_row_open = (rows_left != 4'd0) | y_span_odd;
     wire [7:0] window_lane_valid;
-    wire [71:0] window_lane_tile;
+    wire [63:0] window_lane_tile;
 
     genvar lane;
     generate
@@ -125,7 +125,7 @@ module fe_expander (
             wire [3:0] row_high = (y_low & ~SLICE_ROW) ? y_next : y_high;
 
             assign window_lane_valid[lane] = window_valid & ~box_empty & column_open & row_open;
-            assign window_lane_tile[9*lane+8:9*lane] = {row_high, column_high, COLUMN[1]};
+            assign window_lane_tile[8*lane+7:8*lane] = {row_high, column_high};
         end
     endgenerate
 

@@ -6,12 +6,12 @@ module fe_update_lane (
     input  wire        pass2,
     input  wire        issue,
     input  wire        lane_valid,
-    input  wire [8:0]  lane_tile,
+    input  wire [7:0]  lane_tile,
     input  wire [31:0] lane_id,
     output wire        has_credit,
     output wire        all_credits,
     output wire        upd_valid,
-    output wire [8:0]  upd_tile,
+    output wire [7:0]  upd_tile,
     output wire [31:0] upd_id,
     output wire        upd_write,
     input  wire        upd_credit
@@ -23,7 +23,7 @@ module fe_update_lane (
     reg        credit_full;
     reg        valid_q;
     reg        write_q;
-    reg  [8:0] tile_q;
+    reg  [7:0] tile_q;
     reg [31:0] id_q;
 
     wire send = issue & lane_valid;

@@ -49,12 +49,12 @@ module front_end (
     wire        expander_idle;
     wire        issue;
     wire [7:0]  lane_valid;
-    wire [71:0] lane_tile;
+    wire [63:0] lane_tile;
     wire [31:0] lane_id;
     wire [7:0]  has_credit;
     wire [7:0]  all_credits;
     wire [7:0]  out_valid;
-    wire [71:0] out_tile;
+    wire [63:0] out_tile;
     wire [255:0] out_id;
     wire [7:0]  out_write;
     wire [7:0]  credit_return;
@@ -130,12 +130,12 @@ module front_end (
                 .pass2       (pass2_q),
                 .issue       (issue),
                 .lane_valid  (lane_valid[lane]),
-                .lane_tile   (lane_tile[9*lane+8:9*lane]),
+                .lane_tile   (lane_tile[8*lane+7:8*lane]),
                 .lane_id     (lane_id),
                 .has_credit  (has_credit[lane]),
                 .all_credits (all_credits[lane]),
                 .upd_valid   (out_valid[lane]),
-                .upd_tile    (out_tile[9*lane+8:9*lane]),
+                .upd_tile    (out_tile[8*lane+7:8*lane]),
                 .upd_id      (out_id[32*lane+31:32*lane]),
                 .upd_write   (out_write[lane]),
                 .upd_credit  (credit_return[lane])
@@ -143,20 +143,21 @@ module front_end (
         end
     endgenerate
 
+    // the lowest tile bit is lx[0], the lane itself
     assign upd0_valid = out_valid[1:0];
-    assign upd0_tile = out_tile[17:0];
+    assign upd0_tile = {out_tile[15:8], 1'b1, out_tile[7:0], 1'b0};
     assign upd0_id = out_id[63:0];
     assign upd0_write = out_write[1:0];
     assign upd1_valid = out_valid[3:2];
-    assign upd1_tile = out_tile[35:18];
+    assign upd1_tile = {out_tile[31:24], 1'b1, out_tile[23:16], 1'b0};
     assign upd1_id = out_id[127:64];
     assign upd1_write = out_write[3:2];
     assign upd2_valid = out_valid[5:4];
-    assign upd2_tile = out_tile[53:36];
+    assign upd2_tile = {out_tile[47:40], 1'b1, out_tile[39:32], 1'b0};
     assign upd2_id = out_id[191:128];
     assign upd2_write = out_write[5:4];
     assign upd3_valid = out_valid[7:6];
-    assign upd3_tile = out_tile[71:54];
+    assign upd3_tile = {out_tile[63:56], 1'b1, out_tile[55:48], 1'b0};
     assign upd3_id = out_id[255:192];
     assign upd3_write = out_write[7:6];
 
