@@ -145,11 +145,11 @@ module front_end_tb;
 
     // sampled after each rising edge
     always @(negedge clk) begin
+        if (sts_accept === 1'b1)
+            accept_pulses++;
         if (rst_n) begin
             if ($isunknown({prim_ready, upd_valid, sts_accept, sts_drained, scan_out}))
                 fail("control output unknown");
-            if (sts_accept)
-                accept_pulses++;
             if (pass_closed && prim_ready)
                 fail("prim_ready high after the record with last");
             if (|upd_valid) begin
@@ -206,7 +206,7 @@ module front_end_tb;
         prim_valid <= 1'b1;
         prim_data <= record;
         @(posedge clk);
-        while (!prim_ready)
+        while (!(prim_ready && rst_n))
             @(posedge clk);
         accepted++;
         last_accept_edge = edge_count + 1;
@@ -226,7 +226,7 @@ module front_end_tb;
         prim_data <= records[0];
         while (index < records.size() && !stream_abort) begin
             @(posedge clk);
-            if (prim_ready) begin
+            if (prim_ready && rst_n) begin
                 accepted++;
                 last_accept_edge = edge_count + 1;
                 if (index == 0)
