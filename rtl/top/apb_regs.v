@@ -16,21 +16,23 @@ module apb_regs (
     output reg          apb_pslverr,
     output reg          irq,
 
-    output reg          cmd_request_toggle,
-    output reg  [1:0]   cmd_hold_code,
-    output reg  [39:6]  cmd_hold_list_addr,
-    output reg  [39:6]  cmd_hold_table_addr,
-    input  wire         cmd_answer_toggle,
-    input  wire         cmd_answer_accept,
+    input  wire         clk,
+    input  wire         core_rst_n,
+    input  wire         core_cdc_rst_n,
+    input  wire         apb_in_reset,
 
-    input  wire         status_request_toggle,
-    input  wire [2:0]   status_hold_state,
-    input  wire         status_hold_overflow,
-    input  wire         status_hold_axi_error,
-    input  wire [31:0]  status_hold_records,
-    input  wire [31:0]  status_hold_bursts,
-    input  wire [31:0]  status_hold_dropped,
-    output reg          status_answer_toggle
+    output wire         core_cmd_valid,
+    output wire [1:0]   core_cmd_code,
+    output wire [39:6]  core_list_addr,
+    output wire [39:6]  core_table_addr,
+    input  wire         core_cmd_accept,
+
+    input  wire [2:0]   core_state,
+    input  wire         core_overflow,
+    input  wire         core_axi_error,
+    input  wire [31:0]  core_records,
+    input  wire [31:0]  core_bursts,
+    input  wire [31:0]  core_dropped
 );
 
     localparam BLOCK_ID = 32'h5542494E;
@@ -51,6 +53,21 @@ module apb_regs (
     localparam STATE_DONE1 = 3'd3;
     localparam STATE_PASS2 = 3'd4;
     localparam STATE_DONE2 = 3'd6;
+
+    reg         cmd_request_toggle;
+    reg [1:0]   cmd_hold_code;
+    reg [39:6]  cmd_hold_list_addr;
+    reg [39:6]  cmd_hold_table_addr;
+    wire        cmd_answer_toggle;
+    wire        cmd_answer_accept;
+    wire        status_request_toggle;
+    wire [2:0]  status_hold_state;
+    wire        status_hold_overflow;
+    wire        status_hold_axi_error;
+    wire [31:0] status_hold_records;
+    wire [31:0] status_hold_bursts;
+    wire [31:0] status_hold_dropped;
+    reg         status_answer_toggle;
 
     reg         irq_enable;
     reg [39:6]  list_addr;
@@ -243,5 +260,45 @@ module apb_regs (
             irq <= irq_enable && ((state_copy == STATE_DONE1) || (state_copy == STATE_DONE2));
         end
     end
+
+    // core ends of the crossings
+    cdc_command_receiver u_command_receiver (
+        .clk                 (clk),
+        .core_rst_n          (core_rst_n),
+        .core_cdc_rst_n      (core_cdc_rst_n),
+        .apb_in_reset        (apb_in_reset),
+        .cmd_request_toggle  (cmd_request_toggle),
+        .cmd_hold_code       (cmd_hold_code),
+        .cmd_hold_list_addr  (cmd_hold_list_addr),
+        .cmd_hold_table_addr (cmd_hold_table_addr),
+        .cmd_answer_toggle   (cmd_answer_toggle),
+        .cmd_answer_accept   (cmd_answer_accept),
+        .core_cmd_valid      (core_cmd_valid),
+        .core_cmd_code       (core_cmd_code),
+        .core_list_addr      (core_list_addr),
+        .core_table_addr     (core_table_addr),
+        .core_cmd_accept     (core_cmd_accept)
+    );
+
+    cdc_status_sender u_status_sender (
+        .clk                   (clk),
+        .core_rst_n            (core_rst_n),
+        .core_cdc_rst_n        (core_cdc_rst_n),
+        .apb_in_reset          (apb_in_reset),
+        .core_state            (core_state),
+        .core_overflow         (core_overflow),
+        .core_axi_error        (core_axi_error),
+        .core_records          (core_records),
+        .core_bursts           (core_bursts),
+        .core_dropped          (core_dropped),
+        .status_request_toggle (status_request_toggle),
+        .status_hold_state     (status_hold_state),
+        .status_hold_overflow  (status_hold_overflow),
+        .status_hold_axi_error (status_hold_axi_error),
+        .status_hold_records   (status_hold_records),
+        .status_hold_bursts    (status_hold_bursts),
+        .status_hold_dropped   (status_hold_dropped),
+        .status_answer_toggle  (status_answer_toggle)
+    );
 
 endmodule

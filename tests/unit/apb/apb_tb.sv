@@ -40,22 +40,6 @@ module apb_tb;
     logic apb_cdc_rst_n;
     logic core_in_reset;
 
-    logic        cmd_request_toggle;
-    logic [1:0]  cmd_hold_code;
-    logic [39:6] cmd_hold_list_addr;
-    logic [39:6] cmd_hold_table_addr;
-    logic        cmd_answer_toggle;
-    logic        cmd_answer_accept;
-
-    logic        status_request_toggle;
-    logic [2:0]  status_hold_state;
-    logic        status_hold_overflow;
-    logic        status_hold_axi_error;
-    logic [31:0] status_hold_records;
-    logic [31:0] status_hold_bursts;
-    logic [31:0] status_hold_dropped;
-    logic        status_answer_toggle;
-
     logic        core_cmd_valid;
     logic [1:0]  core_cmd_code;
     logic [39:6] core_list_addr;
@@ -104,72 +88,34 @@ module apb_tb;
     );
 
     apb_regs u_regs (
-        .pclk                  (pclk),
-        .apb_rst_n             (apb_rst_n),
-        .apb_cdc_rst_n         (apb_cdc_rst_n),
-        .core_in_reset         (core_in_reset),
-        .apb_psel              (apb_psel),
-        .apb_penable           (apb_penable),
-        .apb_pwrite            (apb_pwrite),
-        .apb_paddr             (apb_paddr),
-        .apb_pwdata            (apb_pwdata),
-        .apb_prdata            (apb_prdata),
-        .apb_pready            (apb_pready),
-        .apb_pslverr           (apb_pslverr),
-        .irq                   (irq),
-        .cmd_request_toggle    (cmd_request_toggle),
-        .cmd_hold_code         (cmd_hold_code),
-        .cmd_hold_list_addr    (cmd_hold_list_addr),
-        .cmd_hold_table_addr   (cmd_hold_table_addr),
-        .cmd_answer_toggle     (cmd_answer_toggle),
-        .cmd_answer_accept     (cmd_answer_accept),
-        .status_request_toggle (status_request_toggle),
-        .status_hold_state     (status_hold_state),
-        .status_hold_overflow  (status_hold_overflow),
-        .status_hold_axi_error (status_hold_axi_error),
-        .status_hold_records   (status_hold_records),
-        .status_hold_bursts    (status_hold_bursts),
-        .status_hold_dropped   (status_hold_dropped),
-        .status_answer_toggle  (status_answer_toggle)
-    );
-
-    cdc_command_receiver u_command (
-        .clk                 (clk),
-        .core_rst_n          (core_rst_n),
-        .core_cdc_rst_n      (core_cdc_rst_n),
-        .apb_in_reset        (apb_in_reset),
-        .cmd_request_toggle  (cmd_request_toggle),
-        .cmd_hold_code       (cmd_hold_code),
-        .cmd_hold_list_addr  (cmd_hold_list_addr),
-        .cmd_hold_table_addr (cmd_hold_table_addr),
-        .cmd_answer_toggle   (cmd_answer_toggle),
-        .cmd_answer_accept   (cmd_answer_accept),
-        .core_cmd_valid      (core_cmd_valid),
-        .core_cmd_code       (core_cmd_code),
-        .core_list_addr      (core_list_addr),
-        .core_table_addr     (core_table_addr),
-        .core_cmd_accept     (core_cmd_accept)
-    );
-
-    cdc_status_sender u_status (
-        .clk                   (clk),
-        .core_rst_n            (core_rst_n),
-        .core_cdc_rst_n        (core_cdc_rst_n),
-        .apb_in_reset          (apb_in_reset),
-        .core_state            (model_state),
-        .core_overflow         (model_overflow),
-        .core_axi_error        (model_axi_error),
-        .core_records          (model_records),
-        .core_bursts           (model_bursts),
-        .core_dropped          (model_dropped),
-        .status_request_toggle (status_request_toggle),
-        .status_hold_state     (status_hold_state),
-        .status_hold_overflow  (status_hold_overflow),
-        .status_hold_axi_error (status_hold_axi_error),
-        .status_hold_records   (status_hold_records),
-        .status_hold_bursts    (status_hold_bursts),
-        .status_hold_dropped   (status_hold_dropped),
-        .status_answer_toggle  (status_answer_toggle)
+        .pclk            (pclk),
+        .apb_rst_n       (apb_rst_n),
+        .apb_cdc_rst_n   (apb_cdc_rst_n),
+        .core_in_reset   (core_in_reset),
+        .apb_psel        (apb_psel),
+        .apb_penable     (apb_penable),
+        .apb_pwrite      (apb_pwrite),
+        .apb_paddr       (apb_paddr),
+        .apb_pwdata      (apb_pwdata),
+        .apb_prdata      (apb_prdata),
+        .apb_pready      (apb_pready),
+        .apb_pslverr     (apb_pslverr),
+        .irq             (irq),
+        .clk             (clk),
+        .core_rst_n      (core_rst_n),
+        .core_cdc_rst_n  (core_cdc_rst_n),
+        .apb_in_reset    (apb_in_reset),
+        .core_cmd_valid  (core_cmd_valid),
+        .core_cmd_code   (core_cmd_code),
+        .core_list_addr  (core_list_addr),
+        .core_table_addr (core_table_addr),
+        .core_cmd_accept (core_cmd_accept),
+        .core_state      (model_state),
+        .core_overflow   (model_overflow),
+        .core_axi_error  (model_axi_error),
+        .core_records    (model_records),
+        .core_bursts     (model_bursts),
+        .core_dropped    (model_dropped)
     );
 
     // sequencer model
@@ -286,7 +232,7 @@ module apb_tb;
         end
         apb_reset_last <= (apb_rst_n === 1'b0);
         if (settled && $isunknown({apb_rst_n, apb_cdc_rst_n, core_in_reset, apb_pready, apb_pslverr, irq,
-                                   cmd_request_toggle, status_answer_toggle})) begin
+                                   u_regs.cmd_request_toggle, u_regs.status_answer_toggle})) begin
             fail("unknown control output in the pclk domain");
         end
         if (core_in_reset && !core_view_last) begin
@@ -301,7 +247,8 @@ module apb_tb;
         end
         core_reset_last <= (core_rst_n === 1'b0);
         if (settled && $isunknown({core_rst_n, core_cdc_rst_n, apb_in_reset, core_cmd_valid, core_cmd_code,
-                                   core_list_addr, core_table_addr, cmd_answer_toggle, status_request_toggle})) begin
+                                   core_list_addr, core_table_addr, u_regs.cmd_answer_toggle,
+                                   u_regs.status_request_toggle})) begin
             fail("unknown control output in the clk domain");
         end
     end
