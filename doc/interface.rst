@@ -34,10 +34,11 @@ Clocks and resets
      - top
      - APB reset, active low, asynchronous at the pin.
 
-Each reset must be held low for at least two cycles of its own clock. Both
-clocks must run while either reset is applied and for 8 ``pclk`` cycles after
-it is released, because each domain's reset is stretched until the other
-domain has sampled it (see `Resets of one domain`_).
+Each reset must be held low for at least two cycles of its own clock, and
+both must be applied at power-up. Both clocks must run while either reset is
+applied and for 10 ``pclk`` cycles after it is released, because each
+domain's reset is stretched until the other domain has sampled it (see
+`Resets of one domain`_).
 
 Every flop has a synchronous reset or none. In ``test_mode`` the reset
 synchronizers are bypassed and the pins drive the internal resets directly.
@@ -432,7 +433,8 @@ Registers
 
 32-bit registers in the ``pclk`` domain, at word addresses. An access to an
 address not listed ends with ``apb_pslverr``, reads 0 and has no effect.
-Reserved bits read 0.
+Reserved bits read 0. A write to a read-only register is ignored and ends
+without error. APB transfers have no wait states except on ``CMD`` writes.
 
 .. list-table::
    :header-rows: 1
@@ -451,8 +453,8 @@ Reserved bits read 0.
      - ``CMD``
      - WO
      - 0
-     - [1:0] command: 1 starts pass one, 2 starts pass two. Other values
-       end with ``apb_pslverr``. Reads 0.
+     - [1:0] command: 1 starts pass one, 2 starts pass two. Values 0 and 3
+       end with ``apb_pslverr``. Bits [31:2] are ignored. Reads 0.
    * - 0x008
      - ``IRQ_EN``
      - RW
@@ -520,7 +522,8 @@ Reserved bits read 0.
      - DONE2
 
 ``overflow`` and ``axi_error`` are cleared by an accepted start and are
-sticky until then. ``core_reset`` is 1 while the APB domain sees the core in
+sticky until then. From the end of an accepted ``CMD`` write, ``STATUS``
+shows the new pass and the counters read 0. ``core_reset`` is 1 while the APB domain sees the core in
 reset. While it is 1 the core copies read as their reset values.
 
 Interrupt
@@ -550,7 +553,10 @@ reset, so a reset of one domain alone neither replays nor invents a command.
        copies of the settings are cleared. The AXI master drops its valids
        (the fabric's port is reset with it). ``prim_ready`` is low. APB
        registers keep their values. A ``CMD`` write that is waiting or
-       arrives during the reset ends with ``apb_pslverr``. Reads work.
+       arrives during the reset ends with ``apb_pslverr``. A write whose
+       command the core accepted just before the reset reached it may end
+       with OKAY or ``apb_pslverr``, and the reset abandons that pass either
+       way. Reads work.
    * - APB reset alone
      - APB registers return to their reset values, ``irq`` is low and
        ``apb_pready`` stays low. The core carries on with the settings
