@@ -97,10 +97,6 @@ class Record:
                         tiles.append((x, y))
                 yield tiles
 
-    def tiles(self):
-        for window in self.windows():
-            yield from window
-
 
 @dataclass(frozen=True)
 class TileLocation:
@@ -111,10 +107,6 @@ class TileLocation:
     lane: int
     bank: int
     word: int
-
-    @property
-    def half(self):
-        return self.lane
 
     @property
     def region(self):
