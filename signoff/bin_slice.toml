@@ -1,0 +1,48 @@
+include = "signoff/bin_slice.limits.toml"
+design = "designs/bin_slice.json"
+
+[files]
+synth = "build/bin_slice/synth/synth.v"
+def = "build/bin_slice/layout/final.def"
+gds = "build/bin_slice/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bin_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bin_slice.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Every port is registered inside the slice, and a path between units gives
+# 35% of the period to each end and 30% to the top, so the outside of each
+# port holds 65%.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5

@@ -1,0 +1,49 @@
+include = "signoff/front_end.limits.toml"
+design = "designs/front_end.json"
+
+[files]
+synth = "build/front_end/synth/synth.v"
+def = "build/front_end/layout/final.def"
+gds = "build/front_end/layout/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/front_end.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/front_end.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Every port is registered inside the front end, and a path between units gives
+# 35% of the period to each end and 30% to the top, so the outside of each
+# port holds 65%. The prim_ ports meet the top pins, where 40% lies outside
+# the block and 25% on the top, which gives the same 65%.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
