@@ -1,0 +1,188 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.DEFAULT_GOAL := all
+
+BUILD := build
+LEVELS := bin_slice front_end uelzen_bin
+PARTITIONS := bin_slice front_end
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# kit views
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+KIT_LEF_DIR := $(PLATFORM_DIR)/lef
+SIGNOFF_HOME ?= /opt/signoff
+
+# Registers and clock gates come from the LVT library alone, so they are LVT.
+# Logic may take any of the three flavours.
+LOGIC_LIBERTY = \
+	$(KIT_LIB)/asap7sc7p5t_AO_$1_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_INVBUF_$1_SS_nldm_220122.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_OA_$1_SS_nldm_211120.lib.gz \
+	$(KIT_LIB)/asap7sc7p5t_SIMPLE_$1_SS_nldm_211120.lib.gz
+SLOW_LIBERTY := \
+	$(call LOGIC_LIBERTY,LVT) \
+	$(KIT_LIB)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+	$(call LOGIC_LIBERTY,RVT) \
+	$(call LOGIC_LIBERTY,SLVT)
+MACROS := fakeregfile_128x64 fakeregfile_64x64
+MACRO_LIBERTY := $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
+KIT_LEF := \
+	$(KIT_LEF_DIR)/asap7_tech_1x_201209.lef \
+	$(KIT_LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+	$(KIT_LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(KIT_LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(foreach macro,$(MACROS),$(KIT_LEF_DIR)/$(macro).lef)
+
+# The layout swaps DFFHQN for SDFH after the floorplan, so no other flop may
+# appear. Scan flops come from the layout alone.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+
+# register-transfer level, by directory
+rtl_files = $(sort $(wildcard $(addsuffix /*.v,$1) $(addsuffix /*.sv,$1)))
+RTL_bin_slice = $(call rtl_files,rtl/common rtl/bin_slice)
+RTL_front_end = $(call rtl_files,rtl/common rtl/front_end)
+RTL_uelzen_bin = $(call rtl_files,rtl/common rtl/bin_slice rtl/front_end rtl/top)
+BENCH_FILES = $(wildcard tb/*.sv tb/*.v tb/models/*.v)
+
+# the top is built around its hardened partitions
+BLACKBOXES_bin_slice :=
+BLACKBOXES_front_end :=
+BLACKBOXES_uelzen_bin := $(PARTITIONS)
+RESETS_bin_slice := rst_n
+RESETS_front_end := rst_n
+RESETS_uelzen_bin := rst_n presetn
+
+SIGNOFF_CORES ?= 9-10
+SIGNOFF_JOBS ?= 2
+signoff_run = taskset -c $(SIGNOFF_CORES) signoff run -j $(SIGNOFF_JOBS) signoff/$1.toml
+
+include tools/tools.mk
+-include flow/pnr.mk
+
+.PHONY: all synth eqcheck early validate bench ci clean-synth FORCE
+FORCE:
+
+all: synth eqcheck early
+
+# The stamp is rewritten only when the content of its inputs changes, so
+# make redoes a stage on a new input and never on a new date alone.
+define hash_inputs
+@mkdir -p $(@D)
+	@{ sha256sum $1; echo '$2'; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+# synthesis
+define synthesis_rules
+$(BUILD)/$1/synth/inputs.sha: FORCE
+	$$(call hash_inputs,$$(RTL_$1) constraints/$1.func.sdc tools/synth.tcl tools/tools.mk,$$(SYNTH_WORDS) $$(SLOW_LIBERTY) $$(MACRO_LIBERTY) $$(DONT_USE) $$(BLACKBOXES_$1) $$(RESETS_$1))
+
+$(BUILD)/$1/synth/synth.v: $(BUILD)/$1/synth/inputs.sha tests/flow/cell_mix.py
+	rm -rf $(BUILD)/$1/synth/stages $(BUILD)/$1/synth/run.json
+	printf '%s\n' $$(RTL_$1) > $(BUILD)/$1/synth/rtl.f
+	$$(call synthesize,$1,$(BUILD)/$1/synth/rtl.f,$$(BLACKBOXES_$1),$$(RESETS_$1)) > $(BUILD)/$1/synth/synth.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$1/synth/synth.log; exit 1; }
+	python3 tests/flow/cell_mix.py $(BUILD)/$1/synth/synth.v --max-slvt 35 | tee $(BUILD)/$1/synth/cell_mix.txt
+
+synth-$1: $(BUILD)/$1/synth/synth.v
+.PHONY: synth-$1
+endef
+$(foreach level,$(LEVELS),$(eval $(call synthesis_rules,$(level))))
+
+synth: $(addprefix synth-,$(LEVELS))
+
+clean-synth:
+	rm -rf $(addsuffix /synth,$(addprefix $(BUILD)/,$(LEVELS)))
+
+# equivalence of a partition's netlist with its RTL
+EQUIV_NETLIST_bin_slice ?= $(BUILD)/bin_slice/synth/synth.v
+EQUIV_NETLIST_front_end ?= $(BUILD)/front_end/synth/synth.v
+
+define equivalence_rules
+$(BUILD)/eqcheck/$1/inputs.sha: $$(EQUIV_NETLIST_$1) FORCE
+	$$(call hash_inputs,$$(EQUIV_NETLIST_$1) $$(RTL_$1) tools/eqcheck_job.yaml tools/tools.mk,$$(EQUIV_WORDS) $$(EQUIV_LIBERTY))
+
+$(BUILD)/eqcheck/$1/proved: $(BUILD)/eqcheck/$1/inputs.sha
+	rm -rf $(BUILD)/eqcheck/$1/in $(BUILD)/eqcheck/$1/report.json $(BUILD)/eqcheck/$1/eqcheck.log
+	mkdir -p $(BUILD)/eqcheck/$1/in
+	cp $$(EQUIV_NETLIST_$1) $(BUILD)/eqcheck/$1/in/netlist.v
+	cp -r $(BUILD)/$1/synth/stages $(BUILD)/eqcheck/$1/in/stages
+	printf '%s\n' $$(RTL_$1) > $(BUILD)/eqcheck/$1/rtl.f
+	$$(call equivalence_reference,$1,$(BUILD)/eqcheck/$1/rtl.f,$(BUILD)/eqcheck/$1) > $(BUILD)/eqcheck/$1/reference.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/eqcheck/$1/reference.log; exit 1; }
+	$$(call equivalence_job,$1,$(BUILD)/eqcheck/$1)
+	$$(call equivalence,$(BUILD)/eqcheck/$1) > $(BUILD)/eqcheck/$1/run.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/eqcheck/$1/run.log; exit 1; }
+	tail -n 5 $(BUILD)/eqcheck/$1/run.log
+	touch $$@
+
+eqcheck-$1: $(BUILD)/eqcheck/$1/proved
+.PHONY: eqcheck-$1
+endef
+$(foreach level,$(PARTITIONS),$(eval $(call equivalence_rules,$(level))))
+
+eqcheck: eqcheck-bin_slice
+
+# early sign-off: constraints in every mode and corner, before routing
+EARLY_DATABASE_bin_slice ?= $(BUILD)/bin_slice/synth/synth.v
+EARLY_DATABASE_front_end ?= $(BUILD)/front_end/synth/synth.v
+EARLY_DATABASE_uelzen_bin ?= $(BUILD)/uelzen_bin/synth/synth.v
+
+define early_rules
+$(BUILD)/signoff-$1-early.sha: $$(EARLY_DATABASE_$1) FORCE
+	$$(call hash_inputs,$$(EARLY_DATABASE_$1) constraints/$1.func.sdc constraints/$1.shift.sdc signoff/$1.toml signoff/$1.limits.toml designs/$1.json signoff/pending,$$(EARLY_DATABASE_$1))
+
+$(BUILD)/signoff-$1-early/done: $(BUILD)/signoff-$1-early.sha
+	$$(call signoff_run,$1) --early $$(EARLY_DATABASE_$1) --out $(BUILD)/signoff-$1-early
+	touch $$@
+
+early-$1: $(BUILD)/signoff-$1-early/done
+.PHONY: early-$1
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+early: $(addprefix early-,$(LEVELS))
+
+# design checks and the testbench on the RTL
+define design_rules
+design-$1:
+	$$(call signoff_run,$1) --only lock,design --out $(BUILD)/signoff-$1-design
+.PHONY: design-$1
+endef
+$(foreach level,$(LEVELS),$(eval $(call design_rules,$(level))))
+
+$(BUILD)/signoff-uelzen_bin-bench.sha: FORCE
+	$(call hash_inputs,$(RTL_uelzen_bin) $(BENCH_FILES) designs/uelzen_bin.json signoff/uelzen_bin.toml signoff/uelzen_bin.limits.toml signoff/pending,)
+
+$(BUILD)/signoff-uelzen_bin-bench/done: $(BUILD)/signoff-uelzen_bin-bench.sha
+	$(call signoff_run,uelzen_bin) --only lock,design,bench --out $(BUILD)/signoff-uelzen_bin-bench
+	touch $@
+
+bench: $(BUILD)/signoff-uelzen_bin-bench/done
+
+validate:
+	for file in $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level).limits.toml); do \
+		signoff validate $$file; \
+	done
+
+# continuous integration, in order, each step stopping the run on failure
+CI_PLACE ?= place-bin_slice
+CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
+
+ci:
+	$(MAKE) validate
+	$(MAKE) bench
+	$(MAKE) synth-bin_slice
+	$(MAKE) $(CI_PLACE)
+	$(MAKE) eqcheck-bin_slice
+	$(MAKE) synth-front_end synth-uelzen_bin
+	$(MAKE) early
+	$(MAKE) $(CI_FLOORPLAN_CHECK)
