@@ -1,0 +1,14 @@
+source $::env(FLOW_DIR)/load.tcl
+read_db $build_dir/8_detail_place.odb
+read_sdc $::env(SDC)
+source $platform_dir/setRC.tcl
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+estimate_parasitics -placement
+
+# The driving cell on the clock port would be counted into every arc of the view.
+set_drive 0 [all_inputs]
+
+file mkdir $build_dir/abstract
+write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
+write_timing_model -library_name ${level}_slow $build_dir/abstract/$level.slow.lib

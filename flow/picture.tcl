@@ -1,0 +1,24 @@
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $sram_masters {
+    read_lef $platform_dir/lef/$macro.lef
+}
+foreach block $blocks {
+    read_lef $::env(BUILD_ROOT)/$block/abstract/$block.lef
+}
+read_def $build_dir/8_detail_place.def
+
+# cells, macros, pins and the upper straps; rails and vias would hide the cells
+set hidden {M1 M2 M3 M4 V1 V2 V3 V4 V5 V6 V7 V8}
+set options {}
+foreach layer $hidden {
+    lappend options -display_option [list Layers/$layer false]
+}
+lassign $die_size die_width die_height
+save_image -resolution [expr {max($die_width, $die_height) / 800.0}] {*}$options $::env(PICTURE)

@@ -1,0 +1,60 @@
+include tools/pnr.mk
+
+PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+PNR_PARTITIONS = bin_slice front_end
+PNR_LEVELS = $(PNR_PARTITIONS) uelzen_bin
+PNR_NETLIST = build/$(1)/synth/synth.v
+
+pnr_env = LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=build/$(1) BUILD_ROOT=build \
+    PLATFORM_DIR=$(PNR_PLATFORM) NETLIST=$(call PNR_NETLIST,$(1)) SDC=constraints/$(1).func.sdc
+
+# stage database, script and the database it starts from
+PNR_STAGES = \
+    1_floorplan:floorplan: \
+    2_pins:pins:1_floorplan \
+    3_macros:macros:2_pins \
+    4_taps:taps:3_macros \
+    5_pdn:pdn:4_taps \
+    6_scan:scan_swap:5_pdn \
+    7_global_place:global_place:6_scan \
+    8_detail_place:detail_place:7_global_place
+
+define pnr_stage
+build/$(1)/$(2).odb: flow/$(3).tcl flow/load.tcl flow/settings/$(1).tcl \
+        $(if $(4),build/$(1)/$(4).odb,$(call PNR_NETLIST,$(1)) constraints/$(1).func.sdc)
+	@mkdir -p build/$(1)/logs
+	$$(call pnr_env,$(1)) $$(call layout_run,build/$(1)/logs/$(3).log,flow/$(3).tcl)
+endef
+
+define pnr_level
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+
+build/$(1)/reports/placed_timing.rpt: flow/report_placed.tcl build/$(1)/8_detail_place.odb
+	$$(call pnr_env,$(1)) $$(call layout_run,build/$(1)/logs/report_placed.log,flow/report_placed.tcl)
+
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+floorplan-$(1): build/$(1)/5_pdn.odb
+place-$(1): build/$(1)/reports/placed_timing.rpt
+check-floorplan-$(1): build/$(1)/8_detail_place.odb
+	$$(call pnr_env,$(1)) DATABASE=$$< STAGE=placed \
+	    $$(call layout_run,build/$(1)/logs/check_floorplan.log,tests/floorplan/check_floorplan.tcl)
+endef
+
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
+
+# partition views for the top, written from the placed partitions
+define pnr_abstract
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1).slow.lib &: flow/abstract.tcl build/$(1)/8_detail_place.odb
+	$$(call pnr_env,$(1)) $$(call layout_run,build/$(1)/logs/abstract.log,flow/abstract.tcl)
+endef
+$(foreach partition,$(PNR_PARTITIONS),$(eval $(call pnr_abstract,$(partition))))
+
+build/uelzen_bin/1_floorplan.odb: $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef)
+
+# pictures of the placed levels
+doc/floorplan/%.png: flow/picture.tcl build/%/8_detail_place.odb
+	$(call pnr_env,$*) PICTURE=$@ $(call picture_run,build/$*/logs/picture.log,flow/picture.tcl)
+
+.PHONY: place floorplan-pictures
+place: $(foreach level,$(PNR_LEVELS),place-$(level))
+floorplan-pictures: $(foreach level,$(PNR_LEVELS),doc/floorplan/$(level).png)
