@@ -32,12 +32,23 @@ $(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(word 1,$(subst :, ,
 build/$(1)/reports/placed_timing.rpt: flow/report_placed.tcl build/$(1)/8_detail_place.odb
 	$$(call pnr_env,$(1)) $$(call layout_run,build/$(1)/logs/report_placed.log,flow/report_placed.tcl)
 
-.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1) check-floorplan-fault-$(1)
 floorplan-$(1): build/$(1)/5_pdn.odb
 place-$(1): build/$(1)/reports/placed_timing.rpt
 check-floorplan-$(1): build/$(1)/8_detail_place.odb
 	$$(call pnr_env,$(1)) DATABASE=$$< STAGE=placed \
 	    $$(call layout_run,build/$(1)/logs/check_floorplan.log,tests/floorplan/check_floorplan.tcl)
+
+# the check must fail on a copy with known faults
+check-floorplan-fault-$(1): build/$(1)/8_detail_place.odb
+	$$(call pnr_env,$(1)) DATABASE=$$< BROKEN=build/$(1)/broken.odb \
+	    $$(call layout_run,build/$(1)/logs/break_floorplan.log,tests/floorplan/break_floorplan.tcl)
+	if $$(call pnr_env,$(1)) DATABASE=build/$(1)/broken.odb STAGE=placed \
+	    $$(call layout_run,build/$(1)/logs/check_broken.log,tests/floorplan/check_floorplan.tcl); then \
+	    echo "the floorplan check passed a broken layout"; exit 1; fi
+	for name in pin_side macro_pins_on_tracks supply_pins_connected scan_flops; do \
+	    grep -q "^FAIL $$$$name " build/$(1)/logs/check_broken.log || { echo "the floorplan check missed $$$$name"; exit 1; }; \
+	done
 endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))

@@ -1,0 +1,416 @@
+source $::env(FLOW_DIR)/load.tcl
+set limits_file signoff/$level.limits.toml
+
+# targets of the plan: utilization in percent, pin sides with the band corner of each side
+set targets {
+    bin_slice {
+        utilization 52
+        chains 4
+        sides {
+            {ports {upd_*} edge left near bottom}
+            {ports {evict_* list_*} edge right near bottom}
+            {ports {clk rst_n ctl_* sts_* scan_*} edge bottom near ends}
+        }
+    }
+    front_end {
+        utilization 54
+        chains 4
+        sides {
+            {ports {prim_*} edge left near any}
+            {ports {upd*} edge right near any}
+        }
+    }
+    uelzen_bin {
+        chains 25
+        sides {
+            {ports {prim_*} edge left near any}
+            {ports {axi_*} edge right near any}
+            {ports {apb_* irq clk} edge bottom near any}
+        }
+    }
+}
+set target [dict get $targets $level]
+set failures 0
+
+proc result {state name text} {
+    puts [format "%-4s %-22s %s" $state $name $text]
+    if {$state eq "FAIL"} {
+        incr ::failures
+    }
+}
+
+proc check {name condition text} {
+    result [expr {$condition ? "PASS" : "FAIL"}] $name $text
+}
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc box_of {object} {
+    if {[catch {$object getBBox} box]} {
+        set box $object
+    }
+    return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Every get_ command of the constraints that finds nothing is counted as a constraint on nothing.
+set unmatched {}
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command checked_$command
+    proc $command {args} [string map [list COMMAND $command] {
+        set found [checked_COMMAND {*}$args]
+        if {$found eq {}} {
+            lappend ::unmatched "COMMAND $args"
+        }
+        return $found
+    }]
+}
+read_db $::env(DATABASE)
+read_sdc $::env(SDC)
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+    rename $command {}
+    rename checked_$command $command
+}
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [box_of [$block getDieArea]]
+set core [box_of [$block getCoreArea]]
+lassign $die die_x0 die_y0 die_x1 die_y1
+
+# constraints
+check constraints_matched [expr {[llength $unmatched] == 0}] \
+    "[llength $unmatched] constraint objects match nothing [lrange $unmatched 0 4]"
+with_output_to_variable open_ends {check_setup -verbose -unconstrained_endpoints}
+set open_ends [string trim $open_ends]
+check endpoints_timed [expr {$open_ends eq {}}] [expr {$open_ends eq {} ? "every endpoint is constrained" : [lrange [split $open_ends \n] 0 5]}]
+
+# routing layers against the locked limits
+set limits [read [set channel [open $limits_file]]][close $channel]
+regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer
+regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> supply_layer
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+check signal_layers [expr {[lindex [split $signal_layers -] end] eq $top_layer && [lindex [split $clock_layers -] end] eq $top_layer}] \
+    "signals $signal_layers and clocks $clock_layers against $top_layer"
+set high_pins {}
+set supply_pin_layers {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                lappend supply_pin_layers [$layer getName]
+            } elseif {[$layer getRoutingLevel] > $top_level} {
+                lappend high_pins [$bterm getName]
+            }
+        }
+    }
+}
+check signal_pin_layers [expr {$high_pins eq {}}] "[llength $high_pins] signal pins above $top_layer"
+set supply_pin_layers [lsort -unique $supply_pin_layers]
+check supply_pin_layers [expr {$supply_pin_layers eq $supply_layer}] "supply pins on $supply_pin_layers, wanted $supply_layer"
+set high_supply {}
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] > $supply_level} {
+                lappend high_supply [[$wire getTechLayer] getName]
+            }
+        }
+    }
+}
+check supply_layers [expr {$high_supply eq {}}] "grid shapes above $supply_layer: [lsort -unique $high_supply]"
+
+# supplies
+set loose 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne [dict get {POWER VDD GROUND VSS} [$iterm getSigType]]} {
+            incr loose
+        }
+    }
+}
+check supply_pins_connected [expr {$loose == 0}] "$loose cell supply pins off VDD and VSS"
+foreach net {VDD VSS} {
+    check grid_$net [expr {![catch {check_power_grid -net $net}]}] "check_power_grid on $net"
+}
+
+# placement and macros
+check placement_legal [expr {![catch {check_placement}]}] "check_placement"
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set master [$inst getMaster]
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    set box [box_of $inst]
+    set legal [dict create R0 1 MX [$master getSymmetryX] MY [$master getSymmetryY] \
+        R180 [expr {[$master getSymmetryX] && [$master getSymmetryY]}]]
+    check macro_orientation [expr {[dict exists $legal $orient] && [dict get $legal $orient]}] "$name $orient"
+    check macro_fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name [$inst getPlacementStatus]"
+    lassign $box x0 y0 x1 y1
+    lassign $core cx0 cy0 cx1 cy1
+    check macro_in_core [expr {$x0 >= $cx0 && $y0 >= $cy0 && $x1 <= $cx1 && $y1 <= $cy1}] "$name"
+    foreach other $macros {
+        if {$other ne $inst && [string compare $name [$other getName]] < 0 && [overlaps $box [box_of $other]]} {
+            result FAIL macro_overlap "$name and [$other getName]"
+        }
+    }
+
+    # signal pins on the parent's tracks
+    set off_track 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+        set grid [$block findTrackGrid $layer]
+        lassign [box_of $iterm] px0 py0 px1 py1
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+            set center [expr {($py0 + $py1) / 2}]
+            set patterns [lmap i [lsearch -all [lrepeat [$grid getNumGridPatternsY] 0] 0] {$grid getGridPatternY $i}]
+        } else {
+            set center [expr {($px0 + $px1) / 2}]
+            set patterns [lmap i [lsearch -all [lrepeat [$grid getNumGridPatternsX] 0] 0] {$grid getGridPatternX $i}]
+        }
+        set on_track 0
+        foreach pattern $patterns {
+            lassign $pattern origin count step
+            if {($center - $origin) % $step == 0} {
+                set on_track 1
+            }
+        }
+        if {!$on_track} {
+            incr off_track
+        }
+    }
+    check macro_pins_on_tracks [expr {$off_track == 0}] "$name: $off_track pin shapes off the tracks"
+}
+
+# SRAM pins face the logic, with room for hold buffers in front of them
+foreach inst $macros {
+    if {[[$inst getMaster] getName] ni $sram_masters} continue
+    lassign [box_of $inst] x0 y0 x1 y1
+    set facing_east [expr {[$inst getOrient] in {MY R180}}]
+    set front [expr {$facing_east ? [lindex $core 2] - $x1 : $x0 - [lindex $core 0]}]
+    foreach other $macros {
+        lassign [box_of $other] ox0 oy0 ox1 oy1
+        if {$other eq $inst || $oy1 <= $y0 || $oy0 >= $y1} continue
+        if {$facing_east && $ox0 >= $x1} {
+            set front [expr {min($front, $ox0 - $x1)}]
+        } elseif {!$facing_east && $ox1 <= $x0} {
+            set front [expr {min($front, $x0 - $ox1)}]
+        }
+    }
+    check sram_pin_room [expr {[microns $front] >= 5.0}] [format "%s faces %.1f um of rows" [$inst getName] [microns $front]]
+}
+
+# pin sides
+foreach side [dict get $target sides] {
+    set edge [dict get $side edge]
+    set near [dict get $side near]
+    set wrong {}
+    set far {}
+    foreach port [get_ports [dict get $side ports]] {
+        set bterm [$block findBTerm [get_name $port]]
+        foreach bpin [$bterm getBPins] {
+            lassign [box_of $bpin] x0 y0 x1 y1
+            set on_edge [dict get [list left [expr {$x0 == $die_x0}] right [expr {$x1 == $die_x1}] \
+                bottom [expr {$y0 == $die_y0}] top [expr {$y1 == $die_y1}]] $edge]
+            if {!$on_edge} {
+                lappend wrong [$bterm getName]
+            }
+            set along [expr {$edge in {left right} ? ($y0 - $die_y0) / double($die_y1 - $die_y0) : ($x0 - $die_x0) / double($die_x1 - $die_x0)}]
+            switch $near {
+                bottom {set close [expr {$along <= 0.5}]}
+                ends {set close [expr {$along <= 1.0 / 3 || $along >= 2.0 / 3}]}
+                any {set close 1}
+            }
+            if {!$close} {
+                lappend far [$bterm getName]
+            }
+        }
+    }
+    check pin_side [expr {$wrong eq {}}] "[dict get $side ports] on the $edge edge ([llength $wrong] elsewhere)"
+    check pin_corner [expr {$far eq {}}] "[dict get $side ports] near $near ([llength $far] farther)"
+}
+
+# utilization: cells and taps over the core less macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && ![string match DECAP* [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+lassign $core cx0 cy0 cx1 cy1
+set core_area [expr {[microns [expr {$cx1 - $cx0}]] * [microns [expr {$cy1 - $cy0}]]}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+if {[dict exists $target utilization]} {
+    set goal [dict get $target utilization]
+    check utilization_setting [expr {$utilization_target == $goal}] "flow aims at $utilization_target%, target $goal%"
+    if {$::env(STAGE) eq "final"} {
+        set low [expr {$goal - 1}]
+    } else {
+        set low [expr {$goal - $utilization_growth - 1}]
+    }
+    set high [expr {$goal + 1}]
+    check utilization [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "%.1f%% at the %s stage, allowed %.0f to %.0f%%" $utilization $::env(STAGE) $low $high]
+} else {
+    result INFO utilization [format "%.1f%%" $utilization]
+}
+
+# scan
+
+# the driver of a net behind buffers and inverters, and how often it was inverted
+proc source_of {net} {
+    set inversions 0
+    while {$net ne "NULL" && [$net getBTerms] eq {}} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set master [[$driver getInst] getMaster]
+        if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+            return [list $driver $inversions]
+        }
+        if {[string match INV* [$master getName]]} {
+            incr inversions
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [list $net $inversions]
+}
+
+set plain {}
+set off_enable 0
+set looped 0
+set flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set name [$master getName]
+    if {[string match ICG* $name]} continue
+    if {![string match SDF* $name]} {
+        lappend plain [$inst getName]
+        continue
+    }
+    incr flops
+    lassign [source_of [[$inst findITerm SE] getNet]] enable inversions
+    if {[catch {$enable getName} enable_name] || $enable_name ne "scan_en" || $inversions % 2} {
+        incr off_enable
+    }
+    lassign [source_of [[$inst findITerm SI] getNet]] scan_source
+    if {$scan_source eq [$inst findITerm QN]} {
+        incr looped
+    }
+}
+check scan_flops [expr {$plain eq {}}] "[llength $plain] flops without scan [lrange $plain 0 4]"
+check scan_enable [expr {$off_enable == 0}] "$off_enable scan flops not enabled from scan_en"
+set chains [llength [get_ports scan_in*]]
+check scan_ports [expr {$chains == [dict get $target chains] && [llength [get_ports scan_out*]] == $chains}] \
+    "$chains chains at the ports, planned [dict get $target chains]"
+if {$looped == $flops} {
+    result SKIP scan_chains "not stitched at this stage: every SI loops to its own QN"
+} else {
+    result FAIL scan_chains "[expr {$flops - $looped}] of $flops flops stitched, which this check cannot trace yet"
+}
+
+# top: partitions, channels, keep-out
+if {$level eq "uelzen_bin"} {
+    set slices {}
+    foreach inst $macros {
+        set master [[$inst getMaster] getName]
+        if {$master eq "front_end"} {
+            set front_end [box_of $inst]
+        } elseif {[regexp {(\d+)\D*$} [$inst getName] -> index]} {
+            dict set slices $index [list [box_of $inst] [$inst getOrient]]
+        }
+    }
+    foreach index {0 1 2 3} orient {R0 R0 MX MX} {
+        check slice_orientation [expr {[lindex [dict get $slices $index] 1] eq $orient}] \
+            "slice $index [lindex [dict get $slices $index] 1], planned $orient"
+    }
+    lassign [lindex [dict get $slices 0] 0] s0x0 s0y0 s0x1 s0y1
+    lassign [lindex [dict get $slices 1] 0] s1x0 s1y0 s1x1 s1y1
+    lassign [lindex [dict get $slices 2] 0] s2x0 s2y0 s2x1 s2y1
+    lassign [lindex [dict get $slices 3] 0] s3x0 s3y0 s3x1 s3y1
+    lassign $front_end fx0 fy0 fx1 fy1
+    check slice_columns [expr {$s0x0 == $s2x0 && $s1x0 == $s3x0 && $s0y0 > $s2y1 && $s1y0 > $s3y1 && $fx1 < $s0x0 && $s0x1 < $s1x0}] \
+        "front end west, slices 0 over 2 and 1 over 3 in two columns"
+    foreach {name width} [list \
+        west_channel [expr {$s0x0 - $fx1}] \
+        west_band [expr {$s0y0 - $s2y1}] \
+        east_channel [expr {$die_x1 - $s1x1}] \
+        north_margin [expr {$die_y1 - max($s0y1, $s1y1)}] \
+        south_margin [expr {min($s2y0, $s3y0) - $die_y0}]] {
+        check channel_width [expr {[microns $width] <= 12.0}] [format "%s %.2f um" $name [microns $width]]
+    }
+    set aspect [expr {double($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]
+    check die_aspect [expr {abs($aspect - 1.25) <= 0.0125}] [format "%.3f against 5:4" $aspect]
+
+    set arm_center [expr {($s0x1 + $s1x0) / 2.0}]
+    set keepout_center_y [expr {$die_y1 - ($die_y1 - $die_y0) / 3.0}]
+    set half [expr {15.0 * $dbu}]
+    set keepout [list [expr {$arm_center - $half}] [expr {$keepout_center_y - $half}] \
+        [expr {$arm_center + $half}] [expr {$keepout_center_y + $half}]]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+        lassign [box_of $blockage] bx0 by0 bx1 by1
+        if {![$blockage isSoft] && abs(($bx0 + $bx1) / 2.0 - $arm_center) <= 0.5 * $dbu
+                && abs(($by0 + $by1) / 2.0 - $keepout_center_y) <= 0.5 * $dbu
+                && abs(($bx1 - $bx0) - 2 * $half) <= 0.01 * $dbu && abs(($by1 - $by0) - 2 * $half) <= 0.01 * $dbu} {
+            set covered 1
+        }
+    }
+    check keepout_blockage $covered "30 x 30 um placement blockage on the arm's center line, a third below the north edge"
+    set blocked {}
+    foreach obstruction [$block getObstructions] {
+        lassign [box_of $obstruction] ox0 oy0 ox1 oy1
+        lassign $keepout kx0 ky0 kx1 ky1
+        if {$ox0 <= $kx0 + 0.5 * $dbu && $oy0 <= $ky0 + 0.5 * $dbu && $ox1 >= $kx1 - 0.5 * $dbu && $oy1 >= $ky1 - 0.5 * $dbu} {
+            lappend blocked [[[$obstruction getBBox] getTechLayer] getName]
+        }
+    }
+    set missing {}
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+        if {$layer ni $blocked} {
+            lappend missing $layer
+        }
+    }
+    check keepout_routing [expr {$missing eq {}}] "routing obstructions over the keep-out, missing on: $missing"
+    set inside {}
+    foreach inst [$block getInsts] {
+        if {[overlaps [box_of $inst] $keepout]} {
+            lappend inside [$inst getName]
+        }
+    }
+    check keepout_cells [expr {$inside eq {}}] "[llength $inside] cells in the keep-out [lrange $inside 0 4]"
+    set rows 0
+    foreach row [$block getRows] {
+        if {[overlaps [box_of $row] $keepout]} {
+            incr rows
+        }
+    }
+    check keepout_rows [expr {$rows == 0}] "$rows rows in the keep-out"
+}
+
+puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: passed"}]
+exit [expr {$failures ? 1 : 0}]
