@@ -39,13 +39,20 @@ module bin_slice #(
 
     localparam HALF_LINES = WCB_LINES / 2;
 
+    // reset register
+    reg local_rst_n;
+
+    always @(posedge clk) begin
+        local_rst_n <= rst_n;
+    end
+
     // control registers
     reg        clear_request;
     reg        flush_request;
     reg [33:0] list_address;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
             clear_request <= 1'b0;
             flush_request <= 1'b0;
         end else begin
@@ -63,7 +70,7 @@ module bin_slice #(
     reg [6:0] clear_word;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!local_rst_n)
             clear_active <= 1'b0;
         else if (clear_request)
             clear_active <= 1'b1;
@@ -89,7 +96,7 @@ module bin_slice #(
 
     slice_list_port u_list (
         .clk             (clk),
-        .rst_n           (rst_n),
+        .rst_n           (local_rst_n),
         .list_rd_valid   (list_rd_valid),
         .list_rd_total   (list_rd_total),
         .list_rd_tile    (list_rd_tile),
@@ -147,7 +154,7 @@ module bin_slice #(
 
             slice_lane_fifo u_fifo (
                 .clk           (clk),
-                .rst_n         (rst_n),
+                .rst_n         (local_rst_n),
                 .scan_en       (scan_en),
                 .upd_valid     (upd_valid[lane]),
                 .upd_tile      (upd_tile[9*lane+1 +: 8]),
@@ -164,7 +171,7 @@ module bin_slice #(
 
             slice_bank_pipe u_bank_pipe (
                 .clk             (clk),
-                .rst_n           (rst_n),
+                .rst_n           (local_rst_n),
                 .issue           (issue),
                 .issue_tile      (head_tile),
                 .issue_id        (head_id),
@@ -191,7 +198,7 @@ module bin_slice #(
                 .LINES (HALF_LINES)
             ) u_wcb (
                 .clk           (clk),
-                .rst_n         (rst_n),
+                .rst_n         (local_rst_n),
                 .scan_en       (scan_en),
                 .clear_active  (clear_active),
                 .flush_active  (flush_active),
@@ -223,7 +230,7 @@ module bin_slice #(
 
     slice_evict_port u_evict (
         .clk          (clk),
-        .rst_n        (rst_n),
+        .rst_n        (local_rst_n),
         .scan_en      (scan_en),
         .low_valid    (low_valid),
         .low_data     (low_data),
@@ -249,7 +256,7 @@ module bin_slice #(
     wire flush_done = ~|half_holding & ~|half_busy & ~port_busy;
 
     always @(posedge clk) begin
-        if (!rst_n)
+        if (!local_rst_n)
             flush_active <= 1'b0;
         else
             flush_active <= flush_request | (flush_active & ~flush_done);
@@ -260,7 +267,7 @@ module bin_slice #(
                  | clear_request | clear_active | flush_request | flush_active;
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
             sts_idle <= 1'b0;
             sts_overflow <= 1'b0;
             sts_drop <= 2'b00;

@@ -90,11 +90,16 @@ module slice_bank_pipe (
     wire        take = stage_write & ~empty;
 
     wire [31:0] count_up = count + 32'd1;
-    wire [31:0] count_down = count - 32'd1;
+    wire [31:0] count_down = ~(~count + 32'd1);
     wire [31:0] cursor_up = cursor + 32'd1;
 
-    wire [31:0] count_next = stage_write ? (empty ? count : count_down) : count_up;
-    wire [31:0] cursor_next = take ? cursor_up : cursor;
+    // selects come after the increments so that the zero test stays off
+    // their carry chains
+    wire        count_decrement = stage_write & ~empty;
+    wire [31:0] count_next = ({32{~stage_write}} & count_up)
+                           | ({32{count_decrement}} & count_down)
+                           | ({32{stage_write & empty}} & count);
+    wire [31:0] cursor_next = ({32{take}} & cursor_up) | ({32{~take}} & cursor);
     wire [63:0] word_next = {cursor_next, count_next};
 
     always @(posedge clk) begin

@@ -40,8 +40,8 @@ module slice_lane_fifo (
     reg [3:0] write_pointer;
     reg [3:0] read_pointer;
     reg [4:0] level;
+    reg       stored;
 
-    wire stored = (level != 5'd0);
     wire push = lane_valid & (stored | ~issue_allowed);
     wire pop = stored & issue_allowed;
 
@@ -50,16 +50,20 @@ module slice_lane_fifo (
             write_pointer <= 4'd0;
             read_pointer <= 4'd0;
             level <= 5'd0;
+            stored <= 1'b0;
             credit <= 1'b0;
         end else begin
             if (push)
                 write_pointer <= write_pointer + 4'd1;
             if (pop)
                 read_pointer <= read_pointer + 4'd1;
-            if (push & ~pop)
+            if (push & ~pop) begin
                 level <= level + 5'd1;
-            else if (pop & ~push)
+                stored <= 1'b1;
+            end else if (pop & ~push) begin
                 level <= level - 5'd1;
+                stored <= (level != 5'd1);
+            end
             credit <= issue;
         end
     end

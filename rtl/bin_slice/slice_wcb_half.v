@@ -230,6 +230,7 @@ module slice_wcb_half #(
     reg [LINE_BITS-1:0] read_line;
     reg [2:0]           read_word;
     reg [15:0]          read_mask;
+    reg [27:0]          read_tag;
     reg [33:0]          read_line_address;
     reg                 read_upper;
 
@@ -298,10 +299,16 @@ module slice_wcb_half #(
             read_word <= {~|pend_mask[7:0], 2'b00};
             read_mask <= pend_mask;
             read_upper <= |pend_mask[15:8];
-            read_line_address <= list_address + {6'd0, pend_tag};
+            read_tag <= pend_tag;
         end else if (read_go) begin
             read_word <= read_word + 3'd1;
         end
+    end
+
+    // The line address is first needed with the fourth word read, so the
+    // add takes a cycle of its own after the move.
+    always @(posedge clk) begin
+        read_line_address <= list_address + {6'd0, read_tag};
     end
 
     // buffer SRAM
