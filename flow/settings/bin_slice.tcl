@@ -1,0 +1,46 @@
+set sram_masters {fakeregfile_128x64 fakeregfile_64x64}
+set blocks {}
+
+# floorplan
+set die_size {88.128 90.18}
+set core_margin 1.08
+set utilization_target 52
+set utilization_growth 6
+set keepouts {}
+
+# pins, band edge at the bottom in R0
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5}
+set pin_groups {
+    {ports {upd_*} edge left at bottom span 14}
+    {ports {evict_* list_*} edge right at bottom span 30}
+    {ports {clk rst_n ctl_* sts_* scan_*} edge bottom at right span 14}
+}
+
+# macros
+set macro_halo {1.08 0.54}
+set macro_columns {
+    {master fakeregfile_128x64 count 2 x west orient MY}
+    {master fakeregfile_128x64 count 2 x {after 0 16.2} orient R0}
+    {master fakeregfile_64x64 count 2 x east orient R0}
+}
+set macro_gap 0.54
+
+# taps and grid
+set tap_distance 25
+set grid_pin_layer M6
+set grid_top_layer M6
+set grid_straps {
+    {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
+    {layer M6 width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set macro_connects {{M4 M5}}
+set bump_pitch {}
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# placement
+set place_density 0.62
