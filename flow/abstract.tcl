@@ -1,13 +1,15 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $build_dir/8_detail_place.odb
+
+# The views are written without port drivers, since the driver on the clock port
+# would be counted into every arc.
+rename set_driving_cell {}
+proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
-
-# The driving cell on the clock port would be counted into every arc of the view.
-set_drive 0 [all_inputs]
 
 file mkdir $build_dir/abstract
 write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef

@@ -14,11 +14,10 @@ foreach block $blocks {
 }
 read_def $build_dir/8_detail_place.def
 
-# cells, macros, pins and the upper straps; rails and vias would hide the cells
-set hidden {M1 M2 M3 M4 V1 V2 V3 V4 V5 V6 V7 V8}
+# cells, macros, pins and blockages; the grid would hide the cells
 set options {}
-foreach layer $hidden {
-    lappend options -display_option [list Layers/$layer false]
+foreach control {Nets/Power Nets/Ground} {
+    lappend options -display_option [list $control false]
 }
 lassign $die_size die_width die_height
-save_image -resolution [expr {max($die_width, $die_height) / 800.0}] {*}$options $::env(PICTURE)
+save_image -resolution [expr {max($die_width, $die_height) / 640.0}] {*}$options $::env(PICTURE)

@@ -64,7 +64,8 @@ build/uelzen_bin/1_floorplan.odb: $(foreach partition,$(PNR_PARTITIONS),build/$(
 
 # pictures of the placed levels
 doc/floorplan/%.png: flow/picture.tcl build/%/8_detail_place.odb
-	$(call pnr_env,$*) PICTURE=$@ $(call picture_run,build/$*/logs/picture.log,flow/picture.tcl)
+	$(call pnr_env,$*) PICTURE=build/$*/picture.png $(call picture_run,build/$*/logs/picture.log,flow/picture.tcl)
+	convert build/$*/picture.png -colors 32 -strip $@
 
 .PHONY: place floorplan-pictures
 place: $(foreach level,$(PNR_LEVELS),place-$(level))

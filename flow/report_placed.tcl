@@ -47,4 +47,8 @@ set channel [open $report w]
 puts $channel [join $summary \n]
 close $channel
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format summary >> $report
+
+# paths launched by registers and SRAMs, which the RTL decides
+report_checks -path_delay max -from [all_registers -clock_pins] -group_path_count 30 -endpoint_path_count 1 \
+    -format summary >> $report
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
