@@ -16,7 +16,7 @@ foreach lef $::env(SYNTH_LEF) {
 # equal from reset on, so that the sign-off rtl check pairs them one to one.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -needed_arms
 set_thread_count $::env(SYNTH_THREADS)
 
 # design
@@ -38,6 +38,10 @@ if {[llength $gates]} {
 }
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
+
+# Port budgets count from the mean clock arrival once the tree is built, so
+# the tree's latency cancels at the ports. Zero latency models that here.
+set_clock_latency 0 [all_clocks]
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 write_netlist $out/synth.v
