@@ -10,13 +10,13 @@ EQUIV_LIBERTY = $(SLOW_LIBERTY) $(MACRO_LIBERTY)
 SYNTH_WORDS = $(shell gatesyn --version)
 EQUIV_WORDS = $(shell gatesyn --version; eqcheck --version)
 
-# $(call synthesize,LEVEL,FILE_LIST,BLACKBOXES,RESETS)
+# $(call synthesize,LEVEL,FOLDER,FILE_LIST,BLACKBOXES,RESETS)
 synthesize = \
 	SYNTH_TOP=$1 \
-	SYNTH_OUT=$(BUILD)/$1/synth \
-	SYNTH_FILE_LIST=$2 \
-	SYNTH_BLACKBOXES="$3" \
-	SYNTH_RESETS="$4" \
+	SYNTH_OUT=$2 \
+	SYNTH_FILE_LIST=$3 \
+	SYNTH_BLACKBOXES="$4" \
+	SYNTH_RESETS="$5" \
 	SYNTH_SDC=constraints/$1.func.sdc \
 	SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
 	SYNTH_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
@@ -24,7 +24,7 @@ synthesize = \
 	SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
-	taskset -c $(SYNTH_CORES) gatesyn --run-record $(BUILD)/$1/synth/run.json tools/synth.tcl
+	taskset -c $(SYNTH_CORES) gatesyn --run-record $2/run.json tools/synth.tcl
 
 # $(call equivalence_reference,LEVEL,FILE_LIST,FOLDER)
 equivalence_reference = \
