@@ -81,16 +81,24 @@ define hash_inputs
 endef
 
 # synthesis
+# The run writes into run/, and synth.v is replaced only by a netlist that
+# differs, so the layout is not redone for an unchanged netlist.
 define synthesis_rules
 $(BUILD)/$1/synth/inputs.sha: FORCE
 	$$(call hash_inputs,$$(RTL_$1) constraints/$1.func.sdc tools/synth.tcl tools/tools.mk,$$(SYNTH_WORDS) $$(SLOW_LIBERTY) $$(MACRO_LIBERTY) $$(DONT_USE) $$(BLACKBOXES_$1) $$(RESETS_$1))
 
-$(BUILD)/$1/synth/synth.v: $(BUILD)/$1/synth/inputs.sha tests/flow/cell_mix.py
-	rm -rf $(BUILD)/$1/synth/stages $(BUILD)/$1/synth/run.json
+$(BUILD)/$1/synth/done: $(BUILD)/$1/synth/inputs.sha tests/flow/cell_mix.py
+	rm -rf $(BUILD)/$1/synth/run
+	mkdir -p $(BUILD)/$1/synth/run
 	printf '%s\n' $$(RTL_$1) > $(BUILD)/$1/synth/rtl.f
-	$$(call synthesize,$1,$(BUILD)/$1/synth/rtl.f,$$(BLACKBOXES_$1),$$(RESETS_$1)) > $(BUILD)/$1/synth/synth.log 2>&1 \
-		|| { tail -n 30 $(BUILD)/$1/synth/synth.log; exit 1; }
-	python3 tests/flow/cell_mix.py $(BUILD)/$1/synth/synth.v --max-slvt 35 | tee $(BUILD)/$1/synth/cell_mix.txt
+	$$(call synthesize,$1,$(BUILD)/$1/synth/run,$(BUILD)/$1/synth/rtl.f,$$(BLACKBOXES_$1),$$(RESETS_$1)) > $(BUILD)/$1/synth/run/synth.log 2>&1 \
+		|| { tail -n 30 $(BUILD)/$1/synth/run/synth.log; exit 1; }
+	python3 tests/flow/cell_mix.py $(BUILD)/$1/synth/run/synth.v --max-slvt 35 | tee $(BUILD)/$1/synth/run/cell_mix.txt
+	cmp -s $(BUILD)/$1/synth/run/synth.v $(BUILD)/$1/synth/synth.v || cp $(BUILD)/$1/synth/run/synth.v $(BUILD)/$1/synth/synth.v
+	touch $$@
+
+$(BUILD)/$1/synth/synth.v: $(BUILD)/$1/synth/done
+	test -f $$@ || cp $(BUILD)/$1/synth/run/synth.v $$@
 
 synth-$1: $(BUILD)/$1/synth/synth.v
 .PHONY: synth-$1
@@ -114,7 +122,7 @@ $(BUILD)/eqcheck/$1/proved: $(BUILD)/eqcheck/$1/inputs.sha
 	rm -rf $(BUILD)/eqcheck/$1/in $(BUILD)/eqcheck/$1/report.json $(BUILD)/eqcheck/$1/eqcheck.log
 	mkdir -p $(BUILD)/eqcheck/$1/in
 	cp $$(EQUIV_NETLIST_$1) $(BUILD)/eqcheck/$1/in/netlist.v
-	cp -r $(BUILD)/$1/synth/stages $(BUILD)/eqcheck/$1/in/stages
+	cp -r $(BUILD)/$1/synth/run/stages $(BUILD)/eqcheck/$1/in/stages
 	printf '%s\n' $$(RTL_$1) > $(BUILD)/eqcheck/$1/rtl.f
 	$$(call equivalence_reference,$1,$(BUILD)/eqcheck/$1/rtl.f,$(BUILD)/eqcheck/$1) > $(BUILD)/eqcheck/$1/reference.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/eqcheck/$1/reference.log; exit 1; }
