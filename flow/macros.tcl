@@ -75,7 +75,10 @@ foreach column $macro_columns {
     set x [dict get $column x]
     switch [lindex $x 0] {
         west {set x [snap $core_left 0.432 up]}
-        east {set x [snap [expr {$core_right - $width}] 0.432 down]}
+        east {
+            set space [expr {[llength $x] > 1 ? [lindex $x 1] : 0.0}]
+            set x [snap [expr {$core_right - $space - $width}] 0.432 down]
+        }
         after {
             lassign $x - previous space
             set x [snap [expr {[lindex $column_right $previous] + $space}] 0.432 down]
