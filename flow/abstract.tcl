@@ -13,4 +13,12 @@ estimate_parasitics -placement
 
 file mkdir $build_dir/abstract
 write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
+
+# The top mirrors copies of a partition about X, which the written abstract does not allow.
+set channel [open $build_dir/abstract/$level.lef]
+set abstract [read $channel]
+close $channel
+set channel [open $build_dir/abstract/$level.lef w]
+puts -nonewline $channel [string map {"CLASS BLOCK ;" "CLASS BLOCK ;\n  SYMMETRY X Y ;"} $abstract]
+close $channel
 write_timing_model -library_name ${level}_slow $build_dir/abstract/$level.slow.lib

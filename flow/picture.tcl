@@ -1,6 +1,7 @@
+set flow_dir $::env(FLOW_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
-source $::env(FLOW_DIR)/settings/$::env(LEVEL).tcl
+source $flow_dir/settings/$::env(LEVEL).tcl
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -19,5 +20,5 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
-lassign $die_size die_width die_height
-save_image -resolution [expr {max($die_width, $die_height) / 640.0}] {*}$options $::env(PICTURE)
+# fine enough that every cell is drawn; the picture is scaled down afterwards
+save_image -resolution 0.15 {*}$options $::env(PICTURE)

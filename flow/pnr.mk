@@ -3,10 +3,12 @@ include tools/pnr.mk
 PNR_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 PNR_PARTITIONS = bin_slice front_end
 PNR_LEVELS = $(PNR_PARTITIONS) uelzen_bin
-PNR_NETLIST = build/$(1)/synth/synth.v
+PNR_NETLIST_bin_slice ?= build/bin_slice/synth/synth.v
+PNR_NETLIST_front_end ?= build/front_end/synth/synth.v
+PNR_NETLIST_uelzen_bin ?= build/uelzen_bin/synth/synth.v
 
 pnr_env = LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=build/$(1) BUILD_ROOT=build \
-    PLATFORM_DIR=$(PNR_PLATFORM) NETLIST=$(call PNR_NETLIST,$(1)) SDC=constraints/$(1).func.sdc
+    PLATFORM_DIR=$(PNR_PLATFORM) NETLIST=$(PNR_NETLIST_$(1)) SDC=constraints/$(1).func.sdc
 
 # stage database, script and the database it starts from
 PNR_STAGES = \
@@ -21,7 +23,7 @@ PNR_STAGES = \
 
 define pnr_stage
 build/$(1)/$(2).odb: flow/$(3).tcl flow/load.tcl flow/settings/$(1).tcl \
-        $(if $(4),build/$(1)/$(4).odb,$(call PNR_NETLIST,$(1)) constraints/$(1).func.sdc)
+        $(if $(4),build/$(1)/$(4).odb,$(PNR_NETLIST_$(1)) constraints/$(1).func.sdc)
 	@mkdir -p build/$(1)/logs
 	$$(call pnr_env,$(1)) $$(call layout_run,build/$(1)/logs/$(3).log,flow/$(3).tcl)
 endef
@@ -65,7 +67,7 @@ build/uelzen_bin/1_floorplan.odb: $(foreach partition,$(PNR_PARTITIONS),build/$(
 # pictures of the placed levels
 doc/floorplan/%.png: flow/picture.tcl build/%/8_detail_place.odb
 	$(call pnr_env,$*) PICTURE=build/$*/picture.png $(call picture_run,build/$*/logs/picture.log,flow/picture.tcl)
-	convert build/$*/picture.png -colors 32 -strip $@
+	convert build/$*/picture.png -resize '640x640>' -colors 32 -strip $@
 
 .PHONY: place floorplan-pictures
 place: $(foreach level,$(PNR_LEVELS),place-$(level))

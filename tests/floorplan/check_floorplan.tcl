@@ -369,18 +369,20 @@ if {$level eq "uelzen_bin"} {
     set arm_center [expr {($s0x1 + $s1x0) / 2.0}]
     set keepout_center_y [expr {$die_y1 - ($die_y1 - $die_y0) / 3.0}]
     set half [expr {15.0 * $dbu}]
-    set keepout [list [expr {$arm_center - $half}] [expr {$keepout_center_y - $half}] \
-        [expr {$arm_center + $half}] [expr {$keepout_center_y + $half}]]
-    set covered 0
+    set keepout {}
     foreach blockage [$block getBlockages] {
         lassign [box_of $blockage] bx0 by0 bx1 by1
         if {![$blockage isSoft] && abs(($bx0 + $bx1) / 2.0 - $arm_center) <= 0.5 * $dbu
                 && abs(($by0 + $by1) / 2.0 - $keepout_center_y) <= 0.5 * $dbu
                 && abs(($bx1 - $bx0) - 2 * $half) <= 0.01 * $dbu && abs(($by1 - $by0) - 2 * $half) <= 0.01 * $dbu} {
-            set covered 1
+            set keepout [box_of $blockage]
         }
     }
-    check keepout_blockage $covered "30 x 30 um placement blockage on the arm's center line, a third below the north edge"
+    check keepout_blockage [expr {$keepout ne {}}] "30 x 30 um placement blockage on the arm's center line, a third below the north edge"
+    if {$keepout eq {}} {
+        set keepout [list [expr {$arm_center - $half}] [expr {$keepout_center_y - $half}] \
+            [expr {$arm_center + $half}] [expr {$keepout_center_y + $half}]]
+    }
     set blocked {}
     foreach obstruction [$block getObstructions] {
         lassign [box_of $obstruction] ox0 oy0 ox1 oy1
