@@ -45,10 +45,12 @@ check-floorplan-$(1): build/$(1)/8_detail_place.odb
 check-floorplan-fault-$(1): build/$(1)/8_detail_place.odb
 	$$(call pnr_env,$(1)) DATABASE=$$< BROKEN=build/$(1)/broken.odb \
 	    $$(call layout_run,build/$(1)/logs/break_floorplan.log,tests/floorplan/break_floorplan.tcl)
-	if $$(call pnr_env,$(1)) DATABASE=build/$(1)/broken.odb STAGE=placed \
+	{ cat constraints/$(1).func.sdc; echo 'unset_output_delay -clock clk [all_outputs]'; \
+	    echo 'set_false_path -from [get_ports no_such_port]'; } > build/$(1)/broken.sdc
+	if $$(call pnr_env,$(1)) DATABASE=build/$(1)/broken.odb STAGE=placed SDC=build/$(1)/broken.sdc \
 	    $$(call layout_run,build/$(1)/logs/check_broken.log,tests/floorplan/check_floorplan.tcl); then \
 	    echo "the floorplan check passed a broken layout"; exit 1; fi
-	for name in pin_side macro_pins_on_tracks supply_pins_connected scan_flops; do \
+	for name in constraints_matched endpoints_timed pin_side macro_pins_on_tracks supply_pins_connected scan_flops; do \
 	    grep -q "^FAIL $$$$name " build/$(1)/logs/check_broken.log || { echo "the floorplan check missed $$$$name"; exit 1; }; \
 	done
 endef
