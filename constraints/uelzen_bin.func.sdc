@@ -74,8 +74,8 @@ set_output_delay {*}$apb -max $apb_test_budget [get_ports {scan_out[24]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[24]}]
 
 # raw resets
-# rst_n and presetn are asynchronous and reach only the first stages of the
-# reset synchronizers in both domains, bounded to one core period with no hold check.
+# rst_n and presetn are asynchronous, and each reaches only the first stage
+# of its own reset synchronizer, bounded to one core period with no hold check.
 set raw_resets [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency -from $raw_resets $clk_period
 set_false_path -hold -from $raw_resets
