@@ -1,22 +1,72 @@
 {
   "top": "bin_slice",
-  "files": ["rtl/common/*.v", "rtl/bin_slice/*.v"],
+  "files": [
+    "rtl/common/*.v",
+    "rtl/bin_slice/*.v"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.938, "target_ns": 0.938}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.938,
+      "target_ns": 0.938
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "uelzen_bin_tb",
-    "instance": "dut.u_slice0",
-    "files": ["rtl/front_end/*.v", "rtl/top/*.v", "tb/sram_probe_pkg.sv", "tb/uelzen_bin_tb.sv"],
+    "instance": "dut.g_slice[0].u_slice",
+    "files": [
+      "rtl/front_end/*.v",
+      "rtl/top/*.v",
+      "tb/sram_probe_pkg.sv",
+      "tb/bench_pkg.sv",
+      "tb/apb_master.sv",
+      "tb/axi_write_memory.sv",
+      "tb/record_source.sv",
+      "tb/uelzen_bin_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=screen",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=axi_stress",
+      "+test=overflow",
+      "+test=same_tile",
+      "+test=many_lines",
+      "+test=random +seed=1",
+      "+test=cases"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/binner.py",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/bin_slice.func.sdc"]},
-  "goal": {"figure": "bench_updates_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings/bin_slice.tcl",
+    "sdc": [
+      "constraints/bin_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -3,8 +3,8 @@ design = "designs/bin_slice.json"
 
 [files]
 synth = "build/bin_slice/synth/synth.v"
-def = "build/bin_slice/layout/final.def"
-gds = "build/bin_slice/layout/final.gds"
+def = "build/bin_slice/final.def"
+gds = "build/bin_slice/final.gds"
 
 [[mode]]
 name = "func"

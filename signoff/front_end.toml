@@ -3,8 +3,8 @@ design = "designs/front_end.json"
 
 [files]
 synth = "build/front_end/synth/synth.v"
-def = "build/front_end/layout/final.def"
-gds = "build/front_end/layout/final.gds"
+def = "build/front_end/final.def"
+gds = "build/front_end/final.gds"
 
 [[mode]]
 name = "func"

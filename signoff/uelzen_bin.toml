@@ -3,8 +3,8 @@ design = "designs/uelzen_bin.json"
 
 [files]
 synth = "build/uelzen_bin/synth/synth.v"
-def = "build/uelzen_bin/layout/final.def"
-gds = "build/uelzen_bin/layout/final.gds"
+def = "build/uelzen_bin/final.def"
+gds = "build/uelzen_bin/final.gds"
 
 [[mode]]
 name = "func"
@@ -16,15 +16,15 @@ sdc = ["constraints/uelzen_bin.shift.sdc"]
 
 [[macro]]
 name = "bin_slice"
-lef = "build/bin_slice/layout/bin_slice.lef"
-gds = "build/bin_slice/layout/final.gds"
-lib = { slow = "build/bin_slice/layout/bin_slice_slow.lib", typical = "build/bin_slice/layout/bin_slice_typical.lib", fast = "build/bin_slice/layout/bin_slice_fast.lib" }
+lef = "build/bin_slice/abstract/bin_slice.lef"
+gds = "build/bin_slice/final.gds"
+lib = { slow = "build/bin_slice/abstract/bin_slice.slow.lib", typical = "build/bin_slice/abstract/bin_slice.typical.lib", fast = "build/bin_slice/abstract/bin_slice.fast.lib" }
 
 [[macro]]
 name = "front_end"
-lef = "build/front_end/layout/front_end.lef"
-gds = "build/front_end/layout/final.gds"
-lib = { slow = "build/front_end/layout/front_end_slow.lib", typical = "build/front_end/layout/front_end_typical.lib", fast = "build/front_end/layout/front_end_fast.lib" }
+lef = "build/front_end/abstract/front_end.lef"
+gds = "build/front_end/final.gds"
+lib = { slow = "build/front_end/abstract/front_end.slow.lib", typical = "build/front_end/abstract/front_end.typical.lib", fast = "build/front_end/abstract/front_end.fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
