@@ -49,7 +49,7 @@ rtl_files = $(sort $(wildcard $(addsuffix /*.v,$1) $(addsuffix /*.sv,$1)))
 RTL_bin_slice = $(call rtl_files,rtl/common rtl/bin_slice)
 RTL_front_end = $(call rtl_files,rtl/common rtl/front_end)
 RTL_uelzen_bin = $(call rtl_files,rtl/common rtl/bin_slice rtl/front_end rtl/top)
-BENCH_FILES = $(wildcard tb/*.sv tb/*.v tb/models/*.v)
+BENCH_FILES = $(wildcard tb/*.sv tb/*.v tb/models/*.v tests/cases/*)
 
 # the top is built around its hardened partitions
 BLACKBOXES_bin_slice :=
@@ -69,7 +69,9 @@ include tools/tools.mk
 .PHONY: all synth eqcheck early validate bench ci clean-synth FORCE
 FORCE:
 
-all: synth eqcheck early
+LAYOUT_GOALS ?= place
+
+all: synth eqcheck early $(LAYOUT_GOALS)
 
 # The stamp is rewritten only when the content of its inputs changes, so
 # make redoes a stage on a new input and never on a new date alone.
@@ -110,34 +112,51 @@ synth: $(addprefix synth-,$(LEVELS))
 clean-synth:
 	rm -rf $(addsuffix /synth,$(addprefix $(BUILD)/,$(LEVELS)))
 
-# equivalence of a partition's netlist with its RTL
-EQUIV_NETLIST_bin_slice ?= $(BUILD)/bin_slice/synth/synth.v
-EQUIV_NETLIST_front_end ?= $(BUILD)/front_end/synth/synth.v
+# equivalence of a partition's netlists with its RTL
+# The placed netlist carries scan flops, so scan_en is held at 0 and the scan
+# outputs, which the chains drive, are left out on both sides.
+PLACED_DATABASE_bin_slice ?= $(BUILD)/bin_slice/8_detail_place.odb
+PLACED_DATABASE_front_end ?= $(BUILD)/front_end/8_detail_place.odb
+
+# $(call equivalence_steps,LEVEL,FOLDER,TEMPLATE,REMOVED_PORTS)
+define equivalence_steps
+cp -r $(BUILD)/$1/synth/run/stages $2/in/stages
+	printf '%s\n' $(RTL_$1) > $2/rtl.f
+	$(call equivalence_reference,$1,$2/rtl.f,$2,$4) > $2/reference.log 2>&1 \
+		|| { tail -n 30 $2/reference.log; exit 1; }
+	$(call equivalence_job,$1,$2,$3)
+	$(call equivalence,$2) > $2/run.log 2>&1 || { tail -n 30 $2/run.log; exit 1; }
+	tail -n 1 $2/run.log
+endef
 
 define equivalence_rules
-$(BUILD)/eqcheck/$1/inputs.sha: $$(EQUIV_NETLIST_$1) FORCE
-	$$(call hash_inputs,$$(EQUIV_NETLIST_$1) $$(RTL_$1) tools/eqcheck_job.yaml tools/tools.mk,$$(EQUIV_WORDS) $$(EQUIV_LIBERTY))
+$(BUILD)/eqcheck/$1/inputs.sha: $(BUILD)/$1/synth/synth.v FORCE
+	$$(call hash_inputs,$(BUILD)/$1/synth/synth.v $$(RTL_$1) tools/eqcheck_job.yaml tools/tools.mk,$$(EQUIV_WORDS) $$(EQUIV_LIBERTY))
 
 $(BUILD)/eqcheck/$1/proved: $(BUILD)/eqcheck/$1/inputs.sha
 	rm -rf $(BUILD)/eqcheck/$1/in $(BUILD)/eqcheck/$1/report.json $(BUILD)/eqcheck/$1/eqcheck.log
 	mkdir -p $(BUILD)/eqcheck/$1/in
-	cp $$(EQUIV_NETLIST_$1) $(BUILD)/eqcheck/$1/in/netlist.v
-	cp -r $(BUILD)/$1/synth/run/stages $(BUILD)/eqcheck/$1/in/stages
-	printf '%s\n' $$(RTL_$1) > $(BUILD)/eqcheck/$1/rtl.f
-	$$(call equivalence_reference,$1,$(BUILD)/eqcheck/$1/rtl.f,$(BUILD)/eqcheck/$1) > $(BUILD)/eqcheck/$1/reference.log 2>&1 \
-		|| { tail -n 30 $(BUILD)/eqcheck/$1/reference.log; exit 1; }
-	$$(call equivalence_job,$1,$(BUILD)/eqcheck/$1)
-	$$(call equivalence,$(BUILD)/eqcheck/$1) > $(BUILD)/eqcheck/$1/run.log 2>&1 \
-		|| { tail -n 30 $(BUILD)/eqcheck/$1/run.log; exit 1; }
-	tail -n 5 $(BUILD)/eqcheck/$1/run.log
+	cp $(BUILD)/$1/synth/synth.v $(BUILD)/eqcheck/$1/in/netlist.v
+	$$(call equivalence_steps,$1,$(BUILD)/eqcheck/$1,eqcheck_job.yaml,)
+	touch $$@
+
+$(BUILD)/eqcheck/$1-placed/inputs.sha: $$(PLACED_DATABASE_$1) FORCE
+	$$(call hash_inputs,$$(PLACED_DATABASE_$1) $$(RTL_$1) tests/flow/placed_netlist.tcl tools/eqcheck_placed_job.yaml tools/tools.mk,$$(EQUIV_WORDS) $$(EQUIV_LIBERTY))
+
+$(BUILD)/eqcheck/$1-placed/proved: $(BUILD)/eqcheck/$1-placed/inputs.sha $(BUILD)/$1/synth/done
+	rm -rf $(BUILD)/eqcheck/$1-placed/in $(BUILD)/eqcheck/$1-placed/report.json $(BUILD)/eqcheck/$1-placed/eqcheck.log
+	mkdir -p $(BUILD)/eqcheck/$1-placed/in
+	$$(call placed_netlist,$$(PLACED_DATABASE_$1),$(BUILD)/eqcheck/$1-placed/in/netlist.v,$(BUILD)/eqcheck/$1-placed/export.log) > /dev/null
+	$$(call equivalence_steps,$1,$(BUILD)/eqcheck/$1-placed,eqcheck_placed_job.yaml,scan_out)
 	touch $$@
 
 eqcheck-$1: $(BUILD)/eqcheck/$1/proved
-.PHONY: eqcheck-$1
+eqcheck-$1-placed: $(BUILD)/eqcheck/$1-placed/proved
+.PHONY: eqcheck-$1 eqcheck-$1-placed
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call equivalence_rules,$(level))))
 
-eqcheck: eqcheck-bin_slice
+eqcheck: eqcheck-bin_slice eqcheck-bin_slice-placed
 
 # early sign-off: constraints in every mode and corner, before routing
 EARLY_DATABASE_bin_slice ?= $(BUILD)/bin_slice/synth/synth.v
@@ -182,7 +201,9 @@ validate:
 	done
 
 # continuous integration, in order, each step stopping the run on failure
+# The slice's early sign-off reads its placed DEF, the other levels their netlists.
 CI_PLACE ?= place-bin_slice
+CI_PLACED_DEF ?= $(BUILD)/bin_slice/8_detail_place.def
 CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
 
 ci:
@@ -190,7 +211,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) synth-bin_slice
 	$(MAKE) $(CI_PLACE)
-	$(MAKE) eqcheck-bin_slice
+	$(MAKE) eqcheck-bin_slice-placed
 	$(MAKE) synth-front_end synth-uelzen_bin
-	$(MAKE) early
+	$(MAKE) early EARLY_DATABASE_bin_slice=$(CI_PLACED_DEF)
 	$(MAKE) $(CI_FLOORPLAN_CHECK)
