@@ -32,8 +32,12 @@ foreach strap $grid_straps {
 connect_layers core $grid_connects
 
 # macros
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [concat $sram_masters $blocks] \
-    -halo $macro_halo
+# The macro grid takes no halo, so that the core straps reach the rails beside each macro.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [concat $sram_masters $blocks] -halo 0
+foreach strap $macro_straps {
+    add_pdn_stripe -grid macros -layer [dict get $strap layer] -width [dict get $strap width] \
+        -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 connect_layers macros $macro_connects
 
 pdngen

@@ -31,11 +31,14 @@ set tap_distance 25
 set grid_pin_layer M6
 set grid_top_layer M6
 set grid_straps {
-    {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
+    {layer M5 width 0.12 spacing 0.072 pitch 2.7 offset 1.35}
     {layer M6 width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
-set macro_connects {{M4 M5}}
+set macro_straps {
+    {layer M5 width 0.12 spacing 0.072 pitch 1.62 offset 0.3}
+}
+set macro_connects {{M4 M5} {M5 M6}}
 set bump_pitch {}
 
 # routing

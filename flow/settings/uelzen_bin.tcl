@@ -71,10 +71,11 @@ set grid_straps {
     {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
     {layer M6 width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
     {layer M7 width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
-    {layer M8 width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
+    {layer M8 width 1.6 spacing 3.4 pitch 10.0 offset 4.0}
     {layer M9 width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+set macro_straps {}
 set macro_connects {{M6 M7 0.078}}
 set bump_pitch 40.0
 set bump_length 16.0
