@@ -8,6 +8,7 @@ global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 file mkdir $build_dir/reports
 set channel [open $build_dir/reports/global_place_timing.rpt w]

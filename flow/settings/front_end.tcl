@@ -5,7 +5,7 @@ set blocks {}
 set die_size {22.464 79.38}
 set core_margin 1.08
 set utilization_target 54
-set utilization_growth 9
+set utilization_growth 10
 set keepouts {}
 
 # pins
