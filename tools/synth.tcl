@@ -16,7 +16,14 @@ foreach lef $::env(SYNTH_LEF) {
 # equal from reset on, so that the sign-off rtl check pairs them one to one.
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity -needed_arms
+set_design_rules -same_polarity
+
+# A black box reads as x in the runs that decide needed arms, which would give
+# every choice of the top a consensus term, the reset bypass of test_mode too.
+if {$::env(SYNTH_BLACKBOXES) eq ""} {
+    set_design_rules -needed_arms
+}
+
 set_thread_count $::env(SYNTH_THREADS)
 
 # design

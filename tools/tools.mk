@@ -15,7 +15,7 @@ EQUIV_LIBERTY = $(SLOW_LIBERTY) $(MACRO_LIBERTY) \
 SYNTH_WORDS = $(shell gatesyn --version)
 EQUIV_WORDS = $(shell gatesyn --version; eqcheck --version)
 
-# $(call synthesize,LEVEL,FOLDER,FILE_LIST,BLACKBOXES,RESETS)
+# $(call synthesize,LEVEL,FOLDER,FILE_LIST,BLACKBOXES,RESETS,DONT_USE)
 synthesize = \
 	SYNTH_TOP=$1 \
 	SYNTH_OUT=$2 \
@@ -26,7 +26,7 @@ synthesize = \
 	SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
 	SYNTH_LIBERTY="$(SLOW_LIBERTY) $(MACRO_LIBERTY)" \
 	SYNTH_LEF="$(KIT_LEF)" \
-	SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_DONT_USE="$6" \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	taskset -c $(SYNTH_CORES) gatesyn --run-record $2/run.json tools/synth.tcl
