@@ -43,6 +43,9 @@ KIT_LEF := \
 # The layout swaps DFFHQN for SDFH after the floorplan, so no other flop may
 # appear. Scan flops come from the layout alone.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDF*
+DONT_USE_bin_slice := $(DONT_USE)
+DONT_USE_front_end := $(DONT_USE)
+DONT_USE_uelzen_bin := $(DONT_USE)
 
 # register-transfer level, by directory
 rtl_files = $(sort $(wildcard $(addsuffix /*.v,$1) $(addsuffix /*.sv,$1)))
@@ -87,13 +90,13 @@ endef
 # differs, so the layout is not redone for an unchanged netlist.
 define synthesis_rules
 $(BUILD)/$1/synth/inputs.sha: FORCE
-	$$(call hash_inputs,$$(RTL_$1) constraints/$1.func.sdc tools/synth.tcl tools/tools.mk,$$(SYNTH_WORDS) $$(SLOW_LIBERTY) $$(MACRO_LIBERTY) $$(DONT_USE) $$(BLACKBOXES_$1) $$(RESETS_$1))
+	$$(call hash_inputs,$$(RTL_$1) constraints/$1.func.sdc tools/synth.tcl tools/tools.mk,$$(SYNTH_WORDS) $$(SLOW_LIBERTY) $$(MACRO_LIBERTY) $$(DONT_USE_$1) $$(BLACKBOXES_$1) $$(RESETS_$1))
 
 $(BUILD)/$1/synth/done: $(BUILD)/$1/synth/inputs.sha tests/flow/cell_mix.py
 	rm -rf $(BUILD)/$1/synth/run
 	mkdir -p $(BUILD)/$1/synth/run
 	printf '%s\n' $$(RTL_$1) > $(BUILD)/$1/synth/rtl.f
-	$$(call synthesize,$1,$(BUILD)/$1/synth/run,$(BUILD)/$1/synth/rtl.f,$$(BLACKBOXES_$1),$$(RESETS_$1)) > $(BUILD)/$1/synth/run/synth.log 2>&1 \
+	$$(call synthesize,$1,$(BUILD)/$1/synth/run,$(BUILD)/$1/synth/rtl.f,$$(BLACKBOXES_$1),$$(RESETS_$1),$$(DONT_USE_$1)) > $(BUILD)/$1/synth/run/synth.log 2>&1 \
 		|| { tail -n 30 $(BUILD)/$1/synth/run/synth.log; exit 1; }
 	python3 tests/flow/cell_mix.py $(BUILD)/$1/synth/run/synth.v --max-slvt 35 | tee $(BUILD)/$1/synth/run/cell_mix.txt
 	cmp -s $(BUILD)/$1/synth/run/synth.v $(BUILD)/$1/synth/synth.v || cp $(BUILD)/$1/synth/run/synth.v $(BUILD)/$1/synth/synth.v
