@@ -28,6 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "constant_output"
+names = ["upd0_tile[0]", "upd0_tile[9]", "upd1_tile[0]", "upd1_tile[9]", "upd2_tile[0]", "upd2_tile[9]", "upd3_tile[0]", "upd3_tile[9]"]
+reason = "bit 0 of each lane's tile is the lane number"
+
 # Every port is registered inside the front end, and a path between units gives
 # 35% of the period to each end and 30% to the top, so the outside of each
 # port holds 65%. The prim_ ports meet the top pins, where 40% lies outside

@@ -49,4 +49,24 @@ reason = "test_mode bypasses the reset synchronizers, and the tester holds both 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous pins, each synchronized into both clock domains"
+reason = "asynchronous pins, each into the reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cmd_request_toggle", "u_apb_regs.status_answer_toggle", "u_apb_regs.u_command_receiver.cmd_answer_toggle", "u_apb_regs.u_status_sender.status_request_toggle", "u_reset_control.apb_request", "u_reset_control.apb_reset", "u_reset_control.core_request", "u_reset_control.core_reset", "u_reset_control.u_apb_request_sync.stage2", "u_reset_control.u_core_request_sync.stage2"]
+reason = "command and status toggles and the reset handshake between pclk and clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cmd_hold_code", "u_apb_regs.cmd_hold_list_addr", "u_apb_regs.cmd_hold_table_addr", "u_apb_regs.u_command_receiver.cmd_answer_accept", "u_apb_regs.u_status_sender.status_hold_*"]
+reason = "held from the toggle until its answer, and loaded only on the edge of the synchronized toggle"
+
+[[crossing]]
+scheme = "static"
+from = ["u_front_end.upd0_tile[0]", "u_front_end.upd0_tile[9]", "u_front_end.upd1_tile[0]", "u_front_end.upd1_tile[9]", "u_front_end.upd2_tile[0]", "u_front_end.upd2_tile[9]", "u_front_end.upd3_tile[0]", "u_front_end.upd3_tile[9]"]
+reason = "bit 0 of each lane's tile is the lane number, which the front end drives as a constant"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize", "axi_awburst", "axi_awid", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos"]
+reason = "constant AXI fields, bursts of at most two beats, and address bits below the 32-byte beat"
