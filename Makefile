@@ -165,10 +165,11 @@ eqcheck: eqcheck-bin_slice eqcheck-bin_slice-placed
 EARLY_DATABASE_bin_slice ?= $(BUILD)/bin_slice/synth/synth.v
 EARLY_DATABASE_front_end ?= $(BUILD)/front_end/synth/synth.v
 EARLY_DATABASE_uelzen_bin ?= $(BUILD)/uelzen_bin/synth/synth.v
+EARLY_VIEWS_uelzen_bin = $(wildcard $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/*))
 
 define early_rules
 $(BUILD)/signoff-$1-early.sha: $$(EARLY_DATABASE_$1) FORCE
-	$$(call hash_inputs,$$(EARLY_DATABASE_$1) constraints/$1.func.sdc constraints/$1.shift.sdc signoff/$1.toml signoff/$1.limits.toml designs/$1.json signoff/pending,$$(EARLY_DATABASE_$1))
+	$$(call hash_inputs,$$(EARLY_DATABASE_$1) $$(EARLY_VIEWS_$1) constraints/$1.func.sdc constraints/$1.shift.sdc signoff/$1.toml signoff/$1.limits.toml designs/$1.json signoff/pending,$$(EARLY_DATABASE_$1))
 
 $(BUILD)/signoff-$1-early/done: $(BUILD)/signoff-$1-early.sha
 	$$(call signoff_run,$1) --early $$(EARLY_DATABASE_$1) --out $(BUILD)/signoff-$1-early
@@ -203,18 +204,20 @@ validate:
 		signoff validate $$file; \
 	done
 
-# continuous integration, in order, each step stopping the run on failure
-# The slice's early sign-off reads its placed DEF, the other levels their netlists.
+# continuous integration
+# Every step runs, and the target fails at the end if any step failed. The
+# slice's early sign-off reads its placed DEF, the other levels their netlists.
 CI_PLACE ?= place-bin_slice
 CI_PLACED_DEF ?= $(BUILD)/bin_slice/8_detail_place.def
 CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
+CI_STEPS = validate bench synth-bin_slice $(CI_PLACE) eqcheck-bin_slice-placed \
+	synth-front_end synth-uelzen_bin early $(CI_FLOORPLAN_CHECK)
 
 ci:
-	$(MAKE) validate
-	$(MAKE) bench
-	$(MAKE) synth-bin_slice
-	$(MAKE) $(CI_PLACE)
-	$(MAKE) eqcheck-bin_slice-placed
-	$(MAKE) synth-front_end synth-uelzen_bin
-	$(MAKE) early EARLY_DATABASE_bin_slice=$(CI_PLACED_DEF)
-	$(MAKE) $(CI_FLOORPLAN_CHECK)
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory $$step EARLY_DATABASE_bin_slice=$(CI_PLACED_DEF) || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
+	echo "every step passed"
