@@ -12,7 +12,7 @@ EQUIV_LIBERTY = $(SLOW_LIBERTY) $(MACRO_LIBERTY) \
 	$(KIT_LIB)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
 # tool versions count among the inputs of each stage
-SYNTH_WORDS = $(shell gatesyn --version)
+SYNTH_WORDS = $(shell gatesyn --version) effort $(SYNTH_EFFORT)
 EQUIV_WORDS = $(shell gatesyn --version; eqcheck --version)
 
 # $(call synthesize,LEVEL,FOLDER,FILE_LIST,BLACKBOXES,RESETS,DONT_USE)
