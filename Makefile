@@ -69,7 +69,7 @@ signoff_run = taskset -c $(SIGNOFF_CORES) signoff run -j $(SIGNOFF_JOBS) signoff
 include tools/tools.mk
 -include flow/pnr.mk
 
-.PHONY: all synth eqcheck early validate bench ci clean-synth FORCE
+.PHONY: all synth eqcheck early validate bench ci check-flow clean-synth FORCE
 FORCE:
 
 LAYOUT_GOALS ?= place
@@ -198,6 +198,11 @@ $(BUILD)/signoff-uelzen_bin-bench/done: $(BUILD)/signoff-uelzen_bin-bench.sha
 	touch $@
 
 bench: $(BUILD)/signoff-uelzen_bin-bench/done
+
+# the flow's own checks
+check-flow: synth
+	for level in $(LEVELS); do tests/flow/stamps.sh $$level; done
+	for level in $(LEVELS); do python3 tests/flow/cell_mix.py $(BUILD)/$$level/synth/synth.v --max-slvt 35; done
 
 validate:
 	for file in $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level).limits.toml); do \
