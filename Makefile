@@ -69,7 +69,7 @@ signoff_run = taskset -c $(SIGNOFF_CORES) signoff run -j $(SIGNOFF_JOBS) signoff
 include tools/tools.mk
 -include flow/pnr.mk
 
-.PHONY: all synth eqcheck early validate bench ci check-flow clean-synth FORCE
+.PHONY: all synth eqcheck early validate bench ci check-flow clean-synth signoff FORCE
 FORCE:
 
 LAYOUT_GOALS ?= place
@@ -159,7 +159,7 @@ eqcheck-$1-placed: $(BUILD)/eqcheck/$1-placed/proved
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call equivalence_rules,$(level))))
 
-eqcheck: eqcheck-bin_slice eqcheck-bin_slice-placed
+eqcheck: $(foreach level,$(PARTITIONS),eqcheck-$(level) eqcheck-$(level)-placed)
 
 # early sign-off: constraints in every mode and corner, before routing
 EARLY_DATABASE_bin_slice ?= $(BUILD)/bin_slice/synth/synth.v
@@ -198,6 +198,18 @@ $(BUILD)/signoff-uelzen_bin-bench/done: $(BUILD)/signoff-uelzen_bin-bench.sha
 	touch $@
 
 bench: $(BUILD)/signoff-uelzen_bin-bench/done
+
+# whole sign-off, partitions before the top, outside CI
+# The layout names each level's final views in LAYOUT_FINAL_<level>.
+define signoff_rules
+signoff-$1: $$(LAYOUT_FINAL_$1)
+	$$(call signoff_run,$1)
+.PHONY: signoff-$1
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+
+signoff-uelzen_bin: $(addprefix signoff-,$(PARTITIONS))
+signoff: signoff-uelzen_bin
 
 # the flow's own checks
 check-flow: synth
