@@ -28,6 +28,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["upd_tile[0]", "upd_tile[9]"]
+reason = "bit 0 of each lane's tile is the lane number, which the lane itself gives"
+
 # Every port is registered inside the slice, and a path between units gives
 # 35% of the period to each end and 30% to the top, so the outside of each
 # port holds 65%.
