@@ -33,6 +33,11 @@ what = "constant_output"
 names = ["upd0_tile[0]", "upd0_tile[9]", "upd1_tile[0]", "upd1_tile[9]", "upd2_tile[0]", "upd2_tile[9]", "upd3_tile[0]", "upd3_tile[9]"]
 reason = "bit 0 of each lane's tile is the lane number"
 
+[[allow]]
+what = "unread_input"
+names = ["prim_data[55]", "prim_data[56]", "prim_data[57]", "prim_data[58]", "prim_data[59]", "prim_data[60]", "prim_data[61]", "prim_data[62]", "prim_data[63]"]
+reason = "reserved bits of the record, which the front end ignores"
+
 # Every port is registered inside the front end, and a path between units gives
 # 35% of the period to each end and 30% to the top, so the outside of each
 # port holds 65%. The prim_ ports meet the top pins, where 40% lies outside
