@@ -288,6 +288,27 @@ module tb_write_master;
         if (response_error) errors_seen++;
     end
 
+    // an offered beat or address holds until its handshake
+    logic         w_waiting = 0;
+    logic         aw_waiting = 0;
+    logic [288:0] w_held;
+    logic [47:0]  aw_held;
+
+    always @(posedge clk) begin
+        if (rst_n && w_waiting && (axi_wvalid !== 1 || {axi_wdata, axi_wstrb, axi_wlast} !== w_held)) begin
+            $error("beat changed before its handshake");
+            errors++;
+        end
+        if (rst_n && aw_waiting && (axi_awvalid !== 1 || {axi_awaddr, axi_awlen} !== aw_held)) begin
+            $error("address changed before its handshake");
+            errors++;
+        end
+        w_waiting <= rst_n && axi_wvalid && !axi_wready;
+        aw_waiting <= rst_n && axi_awvalid && !axi_awready;
+        w_held <= {axi_wdata, axi_wstrb, axi_wlast};
+        aw_held <= {axi_awaddr, axi_awlen};
+    end
+
     // while the write master is out of reset it never leaves a valid unknown
     always @(posedge clk) begin
         if (rst_n && ($isunknown(axi_awvalid) || $isunknown(axi_wvalid) || $isunknown(axi_bready) || $isunknown(write_idle))) begin
