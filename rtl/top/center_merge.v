@@ -27,34 +27,56 @@ module center_merge (
     output wire         idle
 );
 
-    reg in_line;
-    reg owner_south;
-    reg prefer_south;
+    reg       in_line;
+    reg [1:0] owner;
+    reg [1:0] grant;
+    reg       prefer_south;
 
     wire buffer_ready;
 
-    // line arbitration, round robin between the two slices
-    wire pick_south = in_line ? owner_south : (south_valid && (prefer_south || !north_valid));
-    wire source_valid = pick_south ? south_valid : north_valid;
-    wire source_last = pick_south ? south_last : north_last;
-    wire move = source_valid && buffer_ready;
+    // line arbitration from registers, round robin between the two slices
+    wire [1:0] source_valid = {south_valid, north_valid};
+    wire [1:0] select = in_line ? owner : grant;
+    wire       pick_south = select[1];
+    wire       source_last = pick_south ? south_last : north_last;
+    wire       move = |(select & source_valid) && buffer_ready;
+    wire       first = move && !in_line;
+    wire       prefer_after = first ? !pick_south : prefer_south;
+
+    // a slice that ends its line now is granted again only when the other has no beat waiting
+    wire [1:0] waiting = source_valid & ~(select & {2{move}});
+    reg  [1:0] grant_next;
+
+    always @(*) begin
+        if (waiting == 2'b11) begin
+            grant_next = prefer_after ? 2'b10 : 2'b01;
+        end else if (waiting != 2'b00) begin
+            grant_next = waiting;
+        end else if (move && source_last) begin
+            grant_next = select;
+        end else begin
+            grant_next = 2'b00;
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
             in_line <= 1'b0;
-            owner_south <= 1'b0;
+            owner <= 2'b00;
+            grant <= 2'b00;
             prefer_south <= 1'b0;
-        end else if (move) begin
-            in_line <= !source_last;
-            owner_south <= pick_south;
-            if (!in_line) begin
-                prefer_south <= !pick_south;
+        end else begin
+            grant <= grant_next;
+            prefer_south <= prefer_after;
+            if (move) begin
+                in_line <= !source_last;
+                owner <= select;
             end
         end
     end
 
-    assign north_ready = move && !pick_south;
-    assign south_ready = move && pick_south;
+    assign north_ready = move && select[0];
+    assign south_ready = move && select[1];
 
     wire [323:0] north_beat = {north_addr, north_data, north_strb, north_last};
     wire [323:0] south_beat = {south_addr, south_data, south_strb, south_last};

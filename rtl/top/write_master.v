@@ -61,79 +61,13 @@ module write_master (
 
     reg       in_burst;
     reg [3:0] owner;
+    reg [3:0] grant;
     reg [1:0] slot;
 
     wire w_open;
     wire aw_open;
 
-    // slot order merged, north, merged, south; table beats only when no line waits
-    reg [3:0] grant;
-    reg [1:0] next_slot;
-
-    always @(*) begin
-        grant = 4'b0000;
-        next_slot = slot;
-        case (slot)
-            2'd0: begin
-                if (merged_valid) begin
-                    grant = 4'b0001;
-                    next_slot = 2'd1;
-                end else if (north_valid) begin
-                    grant = 4'b0010;
-                    next_slot = 2'd2;
-                end else if (south_valid) begin
-                    grant = 4'b0100;
-                    next_slot = 2'd0;
-                end else if (table_valid) begin
-                    grant = 4'b1000;
-                end
-            end
-            2'd1: begin
-                if (north_valid) begin
-                    grant = 4'b0010;
-                    next_slot = 2'd2;
-                end else if (merged_valid) begin
-                    grant = 4'b0001;
-                    next_slot = 2'd3;
-                end else if (south_valid) begin
-                    grant = 4'b0100;
-                    next_slot = 2'd0;
-                end else if (table_valid) begin
-                    grant = 4'b1000;
-                end
-            end
-            2'd2: begin
-                if (merged_valid) begin
-                    grant = 4'b0001;
-                    next_slot = 2'd3;
-                end else if (south_valid) begin
-                    grant = 4'b0100;
-                    next_slot = 2'd0;
-                end else if (north_valid) begin
-                    grant = 4'b0010;
-                    next_slot = 2'd2;
-                end else if (table_valid) begin
-                    grant = 4'b1000;
-                end
-            end
-            default: begin
-                if (south_valid) begin
-                    grant = 4'b0100;
-                    next_slot = 2'd0;
-                end else if (merged_valid) begin
-                    grant = 4'b0001;
-                    next_slot = 2'd1;
-                end else if (north_valid) begin
-                    grant = 4'b0010;
-                    next_slot = 2'd2;
-                end else if (table_valid) begin
-                    grant = 4'b1000;
-                end
-            end
-        endcase
-    end
-
-    // beat selection
+    // beat selection from registers only, so the wide multiplexer starts at a flop
     wire [3:0] source_valid = {table_valid, south_valid, north_valid, merged_valid};
     wire [3:0] select = in_burst ? owner : grant;
     wire       select_valid = |(select & source_valid);
@@ -160,16 +94,90 @@ module write_master (
                    || (select[SOUTH] && south_last)
                    || select[TABLE];
 
+    // slot order merged, north, merged, south
+    reg [1:0] slot_after;
+
+    always @(*) begin
+        slot_after = slot;
+        if (first) begin
+            if (select[MERGED]) begin
+                slot_after = (slot == 2'd0 || slot == 2'd3) ? 2'd1 : 2'd3;
+            end else if (select[NORTH]) begin
+                slot_after = 2'd2;
+            end else if (select[SOUTH]) begin
+                slot_after = 2'd0;
+            end
+        end
+    end
+
+    // Grant for the next free cycle. A source that offers a beat and is not
+    // taken now still offers it then; the source that ends its burst now is
+    // chosen again only when no other source waits, and may then have no beat.
+    wire [3:0] waiting = source_valid & ~(select & {4{move}});
+    wire       ending = move && beat_last;
+    reg  [3:0] grant_next;
+
+    always @(*) begin
+        grant_next = 4'b0000;
+        case (slot_after)
+            2'd0: begin
+                if (waiting[MERGED]) begin
+                    grant_next = 4'b0001;
+                end else if (waiting[NORTH]) begin
+                    grant_next = 4'b0010;
+                end else if (waiting[SOUTH]) begin
+                    grant_next = 4'b0100;
+                end
+            end
+            2'd1: begin
+                if (waiting[NORTH]) begin
+                    grant_next = 4'b0010;
+                end else if (waiting[MERGED]) begin
+                    grant_next = 4'b0001;
+                end else if (waiting[SOUTH]) begin
+                    grant_next = 4'b0100;
+                end
+            end
+            2'd2: begin
+                if (waiting[MERGED]) begin
+                    grant_next = 4'b0001;
+                end else if (waiting[SOUTH]) begin
+                    grant_next = 4'b0100;
+                end else if (waiting[NORTH]) begin
+                    grant_next = 4'b0010;
+                end
+            end
+            default: begin
+                if (waiting[SOUTH]) begin
+                    grant_next = 4'b0100;
+                end else if (waiting[MERGED]) begin
+                    grant_next = 4'b0001;
+                end else if (waiting[NORTH]) begin
+                    grant_next = 4'b0010;
+                end
+            end
+        endcase
+        if (grant_next == 4'b0000) begin
+            if (waiting[TABLE]) begin
+                grant_next = 4'b1000;
+            end else if (ending) begin
+                grant_next = select;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             in_burst <= 1'b0;
             owner <= 4'b0000;
+            grant <= 4'b0000;
             slot <= 2'd0;
-        end else if (move) begin
-            in_burst <= !beat_last;
-            owner <= select;
-            if (first) begin
-                slot <= next_slot;
+        end else begin
+            grant <= grant_next;
+            slot <= slot_after;
+            if (move) begin
+                in_burst <= !beat_last;
+                owner <= select;
             end
         end
     end
