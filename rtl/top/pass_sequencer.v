@@ -11,9 +11,9 @@ module pass_sequencer (
     output reg  [2:0]  state,
     output reg         overflow,
     output reg         axi_error,
-    output reg  [31:0] records,
-    output reg  [31:0] bursts,
-    output reg  [31:0] dropped,
+    output wire [31:0] records,
+    output wire [31:0] bursts,
+    output wire [31:0] dropped,
 
     output reg         ctl_start,
     output reg         ctl_pass2,
@@ -67,8 +67,12 @@ module pass_sequencer (
     end
 
     // commands
-    wire start_one = cmd_valid && (cmd_code == 2'd1) && ((state == IDLE) || (state == DONE1) || (state == DONE2));
-    wire start_two = cmd_valid && (cmd_code == 2'd2) && (state == DONE1);
+    // the states that take each start are kept in flags, so that the wide
+    // loads behind an accepted start begin at a flop
+    reg  may_start_one;
+    reg  may_start_two;
+    wire start_one = cmd_valid && (cmd_code == 2'd1) && may_start_one;
+    wire start_two = cmd_valid && (cmd_code == 2'd2) && may_start_two;
     wire start = start_one || start_two;
 
     assign cmd_accept = start;
@@ -149,6 +153,19 @@ module pass_sequencer (
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            may_start_one <= 1'b1;
+            may_start_two <= 1'b0;
+        end else if (start) begin
+            may_start_one <= 1'b0;
+            may_start_two <= 1'b0;
+        end else if (settled && ((state == SCAN) || (state == FLUSH))) begin
+            may_start_one <= 1'b1;
+            may_start_two <= (state == SCAN);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
             ctl_start <= 1'b0;
             ctl_clear <= 1'b0;
             ctl_flush <= 1'b0;
@@ -175,29 +192,38 @@ module pass_sequencer (
         end
     end
 
+    event_counter u_records (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (start),
+        .amount ({3'd0, accept_seen}),
+        .count  (records)
+    );
+
+    event_counter u_bursts (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (start),
+        .amount ({3'd0, response_done}),
+        .count  (bursts)
+    );
+
+    event_counter u_dropped (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .clear  (start),
+        .amount (drop_total),
+        .count  (dropped)
+    );
+
+    // sticky flags
     wire in_pass_two = (state == PASS2) || (state == FLUSH);
 
     always @(posedge clk) begin
-        if (!rst_n) begin
-            records <= 32'd0;
-            bursts <= 32'd0;
-            dropped <= 32'd0;
-            overflow <= 1'b0;
-            axi_error <= 1'b0;
-        end else if (start) begin
-            records <= 32'd0;
-            bursts <= 32'd0;
-            dropped <= 32'd0;
+        if (!rst_n || start) begin
             overflow <= 1'b0;
             axi_error <= 1'b0;
         end else begin
-            if (accept_seen) begin
-                records <= records + 32'd1;
-            end
-            if (response_done) begin
-                bursts <= bursts + 32'd1;
-            end
-            dropped <= dropped + {28'd0, drop_total};
             if (in_pass_two && (|overflow_seen)) begin
                 overflow <= 1'b1;
             end

@@ -24,6 +24,7 @@ module scan_engine #(
     output wire [255:0] table_data
 );
 
+    // one buffer entry for every step between its read and its table beat
     localparam DEPTH = 8;
 
     reg        running;
@@ -33,21 +34,21 @@ module scan_engine #(
     reg        offsets_ready;
     reg [9:0]  out_step;
     reg [3:0]  reserved;
+    reg        reserved_full;
+    reg [3:0]  fifo_used;
+    reg        fifo_filled;
+    reg [2:0]  fifo_write;
+    reg [2:0]  fifo_read;
 
     reg [RETURN_DELAY-1:0] pending_total;
     reg [RETURN_DELAY-1:0] pending_step;
 
-    reg [3:0] fifo_write;
-    reg [3:0] fifo_read;
-
     wire table_open;
-    wire fifo_empty = (fifo_write == fifo_read);
-    wire dequeue = offsets_ready && !fifo_empty && table_open;
+    wire dequeue = offsets_ready && fifo_filled && table_open;
 
-    // read issue, totals first, then one step per cycle while the buffer has room
+    // read issue, totals first, then one step a cycle while the buffer has room
     wire issue_total = running && !issue_region[3];
-    wire step_room = (reserved - {3'd0, dequeue}) < DEPTH;
-    wire issue_count = running && issue_region[3] && !issue_step[9] && step_room;
+    wire issue_count = running && issue_region[3] && !issue_step[9] && (!reserved_full || dequeue);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -71,38 +72,33 @@ module scan_engine #(
         end
     end
 
+    wire [3:0] reserved_next = reserved + {3'd0, issue_count} - {3'd0, dequeue};
+
     always @(posedge clk) begin
         if (!rst_n) begin
             running <= 1'b0;
             issue_region <= 4'd0;
             issue_step <= 10'd0;
             reserved <= 4'd0;
+            reserved_full <= 1'b0;
+        end else if (start) begin
+            running <= 1'b1;
+            issue_region <= 4'd0;
+            issue_step <= 10'd0;
+            reserved <= 4'd0;
+            reserved_full <= 1'b0;
         end else begin
-            if (start) begin
-                running <= 1'b1;
-            end else if (out_step[9] && !table_valid) begin
+            if (out_step[9] && !table_valid) begin
                 running <= 1'b0;
             end
-
-            if (start) begin
-                issue_region <= 4'd0;
-            end else if (issue_total) begin
+            if (issue_total) begin
                 issue_region <= issue_region + 4'd1;
             end
-
-            if (start) begin
-                issue_step <= 10'd0;
-            end else if (issue_count) begin
+            if (issue_count) begin
                 issue_step <= issue_step + 10'd1;
             end
-
-            if (start) begin
-                reserved <= 4'd0;
-            end else if (issue_count && !dequeue) begin
-                reserved <= reserved + 4'd1;
-            end else if (dequeue && !issue_count) begin
-                reserved <= reserved - 4'd1;
-            end
+            reserved <= reserved_next;
+            reserved_full <= (reserved_next == DEPTH);
         end
     end
 
@@ -123,8 +119,8 @@ module scan_engine #(
     wire count_back = pending_step[RETURN_DELAY-1];
 
     // region offsets, one total a cycle in region order
-    reg  [31:0] offset_sum;
-    reg  [31:0] region_total;
+    reg [31:0] offset_sum;
+    reg [31:0] region_total;
 
     always @(*) begin
         case (return_region[2:1])
@@ -158,7 +154,6 @@ module scan_engine #(
 
     // count buffer
     wire [127:0] entry_data [0:DEPTH-1];
-    wire [127:0] fifo_head;
 
     genvar e;
     generate
@@ -168,7 +163,7 @@ module scan_engine #(
 
             clock_gate u_gate (
                 .clk         (clk),
-                .enable      (count_back && (fifo_write[2:0] == e)),
+                .enable      (count_back && (fifo_write == e)),
                 .scan_enable (scan_en),
                 .gated_clk   (entry_clk)
             );
@@ -181,58 +176,100 @@ module scan_engine #(
         end
     endgenerate
 
-    assign fifo_head = entry_data[fifo_read[2:0]];
+    wire [127:0] fifo_head = entry_data[fifo_read];
+    wire [3:0]   fifo_used_next = fifo_used + {3'd0, count_back} - {3'd0, dequeue};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            fifo_write <= 4'd0;
-            fifo_read <= 4'd0;
+            fifo_write <= 3'd0;
+            fifo_read <= 3'd0;
+            fifo_used <= 4'd0;
+            fifo_filled <= 1'b0;
         end else begin
             if (count_back) begin
-                fifo_write <= fifo_write + 4'd1;
+                fifo_write <= fifo_write + 3'd1;
             end
             if (dequeue) begin
-                fifo_read <= fifo_read + 4'd1;
+                fifo_read <= fifo_read + 3'd1;
             end
+            fifo_used <= fifo_used_next;
+            fifo_filled <= (fifo_used_next != 4'd0);
         end
     end
 
-    // bases, one running cursor per region
+    // bases
+    // The cursor of a half is read again two steps later at the earliest,
+    // so the step's count is added a cycle after the dequeue, off the buffer's
+    // read multiplexer.
+    reg         advance_valid;
+    reg         advance_half;
+    reg [127:0] advance_count;
     wire        half = out_step[0];
-    wire [31:0] cursor [0:7];
-    wire [31:0] base [0:3];
+    wire        advance_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            advance_valid <= 1'b0;
+        end else begin
+            advance_valid <= dequeue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (dequeue) begin
+            advance_half <= half;
+        end
+    end
+
+    clock_gate u_advance_gate (
+        .clk         (clk),
+        .enable      (dequeue),
+        .scan_enable (scan_en),
+        .gated_clk   (advance_clk)
+    );
+
+    always @(posedge advance_clk) begin
+        advance_count <= fifo_head;
+    end
+
     wire [31:0] step_count [0:3];
-    wire [31:0] next_cursor [0:3];
+    wire [31:0] base [0:3];
 
     genvar s;
     generate
         for (s = 0; s < 4; s = s + 1) begin : g_slice
-            assign step_count[s] = fifo_head[32*s+31:32*s];
-            assign base[s] = half ? cursor[2*s+1] : cursor[2*s];
-            assign next_cursor[s] = base[s] + step_count[s];
-        end
-    endgenerate
+            reg  [31:0] even;
+            reg  [31:0] odd;
+            wire        even_clk;
+            wire        odd_clk;
+            wire        even_offset = total_back && (return_region[2:0] == 2 * s);
+            wire        odd_offset = total_back && (return_region[2:0] == 2 * s + 1);
+            wire [31:0] advanced = (advance_half ? odd : even) + advance_count[32*s+31:32*s];
 
-    genvar r;
-    generate
-        for (r = 0; r < 8; r = r + 1) begin : g_region
-            reg  [31:0] value;
-            wire        region_clk;
-            wire        offset_load = total_back && (return_region[2:0] == r);
-            wire        step_load = dequeue && (half == ((r % 2) == 1));
-
-            clock_gate u_gate (
+            clock_gate u_even_gate (
                 .clk         (clk),
-                .enable      (offset_load || step_load),
+                .enable      (even_offset || (advance_valid && !advance_half)),
                 .scan_enable (scan_en),
-                .gated_clk   (region_clk)
+                .gated_clk   (even_clk)
             );
 
-            always @(posedge region_clk) begin
-                value <= offsets_ready ? next_cursor[r/2] : offset_sum;
+            clock_gate u_odd_gate (
+                .clk         (clk),
+                .enable      (odd_offset || (advance_valid && advance_half)),
+                .scan_enable (scan_en),
+                .gated_clk   (odd_clk)
+            );
+
+            always @(posedge even_clk) begin
+                even <= offsets_ready ? advanced : offset_sum;
             end
 
-            assign cursor[r] = value;
+            always @(posedge odd_clk) begin
+                odd <= offsets_ready ? advanced : offset_sum;
+            end
+
+            assign step_count[s] = fifo_head[32*s+31:32*s];
+            assign base[s] = half ? odd : even;
         end
     endgenerate
 
@@ -253,13 +290,18 @@ module scan_engine #(
     end
 
     // table beats
-    reg [34:0] table_pointer;
+    reg  [34:0] table_pointer;
+    wire [16:0] pointer_low = {1'b0, table_pointer[15:0]} + 17'd1;
+    wire [18:0] pointer_high = table_pointer[34:16] + 19'd1;
 
     always @(posedge clk) begin
         if (start) begin
             table_pointer <= {table_base, 1'b0};
         end else if (dequeue) begin
-            table_pointer <= table_pointer + 35'd1;
+            table_pointer[15:0] <= pointer_low[15:0];
+            if (pointer_low[16]) begin
+                table_pointer[34:16] <= pointer_high;
+            end
         end
     end
 
