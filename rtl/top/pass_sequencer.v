@@ -87,7 +87,8 @@ module pass_sequencer (
         end
     end
 
-    // settling: status is ignored for 8 cycles after a command, then must hold 4 cycles
+    // status is ignored for 8 cycles after a command, because the stations still
+    // show the old value, and must then hold for 4 cycles
     reg  [3:0] settle;
     reg        cleared;
     reg        condition;

@@ -48,7 +48,8 @@ module scan_engine #(
 
     // read issue, totals first, then one step a cycle while the buffer has room
     wire issue_total = running && !issue_region[3];
-    wire issue_count = running && issue_region[3] && !issue_step[9] && (!reserved_full || dequeue);
+    wire step_left = running && issue_region[3] && !issue_step[9];
+    wire issue_count = step_left && (!reserved_full || dequeue);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -72,7 +73,12 @@ module scan_engine #(
         end
     end
 
-    wire [3:0] reserved_next = reserved + {3'd0, issue_count} - {3'd0, dequeue};
+    // both outcomes are formed ahead, so the late dequeue only selects
+    wire [3:0] reserved_kept = step_left ? reserved : reserved - 4'd1;
+    wire [3:0] reserved_grown = (step_left && !reserved_full) ? reserved + 4'd1 : reserved;
+    wire [3:0] reserved_next = dequeue ? reserved_kept : reserved_grown;
+    wire       full_kept = reserved_full && step_left;
+    wire       full_grown = reserved_full || (step_left && (reserved == DEPTH - 1));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -98,7 +104,7 @@ module scan_engine #(
                 issue_step <= issue_step + 10'd1;
             end
             reserved <= reserved_next;
-            reserved_full <= (reserved_next == DEPTH);
+            reserved_full <= dequeue ? full_kept : full_grown;
         end
     end
 
@@ -177,7 +183,10 @@ module scan_engine #(
     endgenerate
 
     wire [127:0] fifo_head = entry_data[fifo_read];
-    wire [3:0]   fifo_used_next = fifo_used + {3'd0, count_back} - {3'd0, dequeue};
+    wire [3:0]   fifo_used_kept = count_back ? fifo_used : fifo_used - 4'd1;
+    wire [3:0]   fifo_used_grown = count_back ? fifo_used + 4'd1 : fifo_used;
+    wire         fifo_filled_kept = count_back || (fifo_used != 4'd1);
+    wire         fifo_filled_grown = count_back || fifo_filled;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -192,15 +201,14 @@ module scan_engine #(
             if (dequeue) begin
                 fifo_read <= fifo_read + 3'd1;
             end
-            fifo_used <= fifo_used_next;
-            fifo_filled <= (fifo_used_next != 4'd0);
+            fifo_used <= dequeue ? fifo_used_kept : fifo_used_grown;
+            fifo_filled <= dequeue ? fifo_filled_kept : fifo_filled_grown;
         end
     end
 
     // bases
-    // The cursor of a half is read again two steps later at the earliest,
-    // so the step's count is added a cycle after the dequeue, off the buffer's
-    // read multiplexer.
+    // a half's cursor is read again two steps later at the earliest, so the
+    // count is added a cycle after the dequeue, away from the buffer's read mux
     reg         advance_valid;
     reg         advance_half;
     reg [127:0] advance_count;
@@ -315,24 +323,35 @@ module scan_engine #(
         end
     end
 
+    // one beat register, because the write master's ready reaches back within the cycle
+    reg  [290:0] table_beat;
+    reg          table_held;
+    wire         table_clk;
     wire [255:0] step_beat = {base[3], step_count[3], base[2], step_count[2],
                               base[1], step_count[1], base[0], step_count[0]};
-    wire [290:0] table_beat;
 
-    beat_buffer #(
-        .WIDTH (291)
-    ) u_table_buffer (
-        .clk       (clk),
-        .rst_n     (rst_n),
-        .scan_en   (scan_en),
-        .in_valid  (dequeue),
-        .in_ready  (table_open),
-        .in_data   ({table_pointer, step_beat}),
-        .out_valid (table_valid),
-        .out_ready (table_ready),
-        .out_data  (table_beat)
+    assign table_open = !table_held || table_ready;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            table_held <= 1'b0;
+        end else if (table_open) begin
+            table_held <= dequeue;
+        end
+    end
+
+    clock_gate u_table_gate (
+        .clk         (clk),
+        .enable      (dequeue),
+        .scan_enable (scan_en),
+        .gated_clk   (table_clk)
     );
 
+    always @(posedge table_clk) begin
+        table_beat <= {table_pointer, step_beat};
+    end
+
+    assign table_valid = table_held;
     assign table_addr = table_beat[290:256];
     assign table_data = table_beat[255:0];
     assign busy = running;

@@ -238,7 +238,7 @@ module uelzen_bin (
     wire [34:0]  table_beat_addr;
     wire [255:0] table_beat_data;
 
-    // one list station each way: request register, station, slice sample, three slice edges, station
+    // a count returns 6 edges after its request register, through one list station each way
     scan_engine #(
         .RETURN_DELAY (6)
     ) u_scan_engine (

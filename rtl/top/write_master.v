@@ -110,9 +110,9 @@ module write_master (
         end
     end
 
-    // Grant for the next free cycle. A source that offers a beat and is not
-    // taken now still offers it then; the source that ends its burst now is
-    // chosen again only when no other source waits, and may then have no beat.
+    // grant for the next free cycle
+    // a source that offers a beat and is not taken now still offers it then, so
+    // it is preferred over the source ending its burst, whose next beat may not exist
     wire [3:0] waiting = source_valid & ~(select & {4{move}});
     wire       ending = move && beat_last;
     reg  [3:0] grant_next;
