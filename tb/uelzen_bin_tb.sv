@@ -29,9 +29,10 @@ module uelzen_bin_tb;
     localparam int CLEAR_CYCLES = 128;
     localparam int LATENCY_BOUND = 12;
 
-    // the pins reach the port logic through synchronizers and the reset pipeline
+    // clk or pclk edges from a reset pin falling to its port flops in reset: two synchronizer
+    // stages and the reset register, then the port flop (and the partition reset pipeline on clk)
     localparam int CORE_RESET_GRACE = 8;
-    localparam int APB_RESET_GRACE = 3;
+    localparam int APB_RESET_GRACE = 4;
 
     localparam int CASE_RECORDS = 8192;
     localparam int CASE_ENTRIES = 32768;
@@ -841,24 +842,27 @@ module uelzen_bin_tb;
                 low_time = beat_time[position];
                 low_entries = written;
             end
-            if (low_found && written >= high_mark && beat_time[position] > low_time)
+            if (low_found && written >= high_mark && beat_time[position] > low_time) begin
+                note($sformatf("%s: %0d entries in %0.0f cycles, %0d beats in all", label, written - low_entries,
+                               (beat_time[position] - low_time) / period_ns, beat_time.size()));
                 return real'(written - low_entries) / ((beat_time[position] - low_time) / period_ns);
+            end
         end
         fail($sformatf("%s: too few list writes to measure a rate", label));
         return 0.0;
     endfunction
 
     // workload
-    function automatic void workload_stream(int rows, int repeats, bit [31:0] first_id, output bit [63:0] records[$]);
-        bit [31:0] id;
+    // one-window boxes walked along each pair of tile rows, a few on each position
+    function automatic void workload_stream(int rows, bit [31:0] first_id, output bit [63:0] records[$]);
         records.delete();
-        id = first_id;
         for (int row = 0; row < rows; row++)
-            for (int x = 0; x <= 60; x += 2)
-                repeat (repeats) begin
-                    records.push_back(make_record(id, x, x + 3, 2 * row, 2 * row + 1));
-                    id++;
-                end
+            for (int x = 0; x <= 60; x += 2) begin
+                int repeats;
+                repeats = random_range(4, 8);
+                for (int k = 0; k < repeats; k++)
+                    records.push_back(make_record(first_id + records.size(), x, x + 3, 2 * row, 2 * row + 1));
+            end
         finish_stream(records);
     endfunction
 
@@ -874,7 +878,7 @@ module uelzen_bin_tb;
 
         program_addresses(40'h12_3456_0000, 40'h12_0000_4000);
         reg_write(REG_IRQ_EN, 1);
-        workload_stream(16, 6, 32'h1000_0000, records);
+        workload_stream(16, 32'h1000_0000, records);
         prefix = records[0:records.size() / 4 - 1];
         finish_stream(prefix);
 
