@@ -114,7 +114,7 @@ module bin_slice #(
         .bank_write_base (bank_write_base)
     );
 
-    // lanes: lane l owns banks l and l + 2 and write-combining half l
+    // lane l owns banks l and l + 2 and write-combining half l
     reg flush_active;
 
     wire [1:0]   lane_busy;
