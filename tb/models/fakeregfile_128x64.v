@@ -11,6 +11,7 @@ module fakeregfile_128x64 (
     input  wire [63:0] wmask_in
 );
 
+    real       now_ps;
     reg [63:0] memory [0:127];
 
     // a read that meets a write to its word in one cycle returns X
@@ -24,8 +25,13 @@ module fakeregfile_128x64 (
     end
 
     always @(posedge wclk) begin
-        if (wen_in)
+        if (wen_in) begin
             memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+            if (sram_probe_pkg::record_buffer_writes) begin
+                now_ps = $realtime * 1000.0;
+                sram_probe_pkg::note_buffer_write($sformatf("%m"), longint'(now_ps), waddr_in, wdata_in, wmask_in);
+            end
+        end
     end
 
 endmodule

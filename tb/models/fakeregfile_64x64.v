@@ -11,6 +11,7 @@ module fakeregfile_64x64 (
     input  wire [63:0] wmask_in
 );
 
+    real       now_ps;
     reg [63:0] memory [0:63];
 
     // a read that meets a write to its word in one cycle returns X
@@ -26,7 +27,10 @@ module fakeregfile_64x64 (
     always @(posedge wclk) begin
         if (wen_in) begin
             memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
-            sram_probe_pkg::note_buffer_write(longint'($realtime * 1000.0), waddr_in, wdata_in, wmask_in);
+            if (sram_probe_pkg::record_buffer_writes) begin
+                now_ps = $realtime * 1000.0;
+                sram_probe_pkg::note_buffer_write($sformatf("%m"), longint'(now_ps), waddr_in, wdata_in, wmask_in);
+            end
         end
     end
 
