@@ -69,14 +69,14 @@ layout run that covers the finding.
        while either side is in reset, receivers load their edge detector
        from the synchronized toggle, and ``CMD`` writes during core reset end
        with ``apb_pslverr``.
-     - ``reset_core`` and ``reset_apb`` (each reset alone in mid-traffic, an
+     - ``core_reset`` and ``apb_reset`` (each reset alone in mid-traffic, an
        access in the first cycle after it ends)
    * - R7
      - A core reset in the middle of a burst dropped WVALID before its
        handshake and left the fabric one beat off.
      - serious
      - ``rst_n`` is the AXI interface's reset, shared with the fabric's port.
-     - ``reset_core`` (reset during a burst with ``axi_wready`` low, then a
+     - ``core_reset`` (reset during a burst with ``axi_wready`` low, then a
        full pass with the right burst count)
    * - R8
      - Macro power alone (79 mW) used up the top's 1.5% IR share with point
@@ -119,7 +119,7 @@ layout run that covers the finding.
      - Each domain's internal reset is held until the other domain has
        sampled it and answered. Both ends of every crossing stay idle until
        then.
-     - ``reset_core`` (a 4-cycle core reset while a ``CMD`` write waits)
+     - ``core_reset`` (a 4-cycle core reset while a ``CMD`` write waits)
    * - R13
      - The flush could run while IDs still waited in a slice's lane FIFO
        under AXI back-pressure, because ``last`` reached only the front end.
@@ -138,8 +138,8 @@ layout run that covers the finding.
      - An accepted start copies every setting into the core, where it holds
        until the next start. A core reset clears the copies, and an APB reset
        leaves them.
-     - ``reset_apb`` (APB reset during pass two, lists at the right
-       addresses) and ``reset_core``
+     - ``apb_reset`` (APB reset during pass two, lists at the right
+       addresses) and ``core_reset``
    * - R15
      - The tile-table entry was given both as ``{count, base}`` and as "base
        in the upper word", which disagree by Verilog's rules. A reader built
