@@ -32,6 +32,7 @@ module axi_write_memory (
     bit [31:0] beat_strobe [$];
     bit beat_last [$];
     int beat_number = 0;
+    bit [15:0] line_entries = '0;
     longint unsigned response_due [$];
     bit [1:0] response_code [$];
     longint unsigned cycle = 0;
@@ -89,7 +90,7 @@ module axi_write_memory (
         beat_entries.push_back(entries);
     endfunction
 
-    // pair beats with addresses in order; data may lead its address
+    // pair beats with addresses in order, as data may lead its address
     function automatic void match_beats();
         while (burst_address.size() > 0 && beat_data.size() > 0) begin
             longint unsigned address;
@@ -100,6 +101,9 @@ module axi_write_memory (
                 fail($sformatf("WLAST %0b on beat %0d of the burst at %010h (AWLEN %0d)",
                                beat_last[0], beat_number, burst_address[0], burst_length[0]));
             memory_write(address, beat_data[0], beat_strobe[0]);
+            for (int group = 0; group < 8; group++)
+                if (beat_strobe[0][4 * group +: 4] != 0)
+                    line_entries[8 * address[5] + group] = 1'b1;
             void'(beat_data.pop_front());
             void'(beat_strobe.pop_front());
             void'(beat_last.pop_front());
@@ -107,6 +111,9 @@ module axi_write_memory (
                 void'(burst_address.pop_front());
                 void'(burst_length.pop_front());
                 beat_number = 0;
+                burst_line.push_back(address >> 6);
+                burst_mask.push_back(line_entries);
+                line_entries = '0;
                 response_due.push_back(cycle + random_below(response_delay_max + 1));
                 response_code.push_back(random_percent(error_response_percent) ? 2'b10 : 2'b00);
             end else begin
@@ -126,6 +133,7 @@ module axi_write_memory (
             response_due.delete();
             response_code.delete();
             beat_number = 0;
+            line_entries = '0;
             address_waiting = 0;
             data_waiting = 0;
             holding_wready = 0;

@@ -113,6 +113,8 @@ package bench_pkg;
     bit entry_set [];
     int unsigned pass_two_updates = 0;
     int unsigned dropped_updates = 0;
+    int write_entry [$];
+    int write_region [$];
 
     function automatic void model_pass_one(bit [63:0] records[$]);
         for (int index = 0; index < TILES; index++)
@@ -169,6 +171,10 @@ package bench_pkg;
         end
         pass_two_updates = 0;
         dropped_updates = 0;
+        write_entry.delete();
+        write_region.delete();
+
+        // row by row is also the expander's order within one region
         foreach (records[position]) begin
             bit [63:0] record;
             record = records[position];
@@ -182,10 +188,66 @@ package bench_pkg;
                     end else begin
                         entry_id[cursor[index]] = record[31:0];
                         entry_set[cursor[index]] = 1;
+                        write_entry.push_back(int'(cursor[index]));
+                        write_region.push_back(region_of(index));
                         cursor[index]++;
                         remaining[index]--;
                     end
                 end
+        end
+    endfunction
+
+    function automatic int region_of_entry(int n);
+        for (int region = REGIONS - 1; region >= 0; region--)
+            if (n >= int'(region_offset[region]) && half_total[region] != 0)
+                return region;
+        return -1;
+    endfunction
+
+    // bursts of pass two under the buffer's policy: a line leaves when full, the oldest one when
+    // its half is down to one free line, and the rest at the flush
+    longint unsigned evict_line [$];
+    bit [15:0] evict_mask [$];
+
+    function automatic void model_evictions(longint unsigned list_line, int lines_per_half);
+        evict_line.delete();
+        evict_mask.delete();
+        for (int region = 0; region < REGIONS; region++) begin
+            longint unsigned open_line [$];
+            bit [15:0] open_mask [$];
+            foreach (write_entry[position]) begin
+                longint unsigned line;
+                int found;
+                if (write_region[position] != region)
+                    continue;
+                line = list_line + longint'(write_entry[position] / 16);
+                found = -1;
+                foreach (open_line[k])
+                    if (open_line[k] == line)
+                        found = k;
+                if (found < 0) begin
+                    open_line.push_back(line);
+                    open_mask.push_back(16'd0);
+                    found = open_line.size() - 1;
+                end
+                open_mask[found][write_entry[position] % 16] = 1'b1;
+                if (open_mask[found] == 16'hffff) begin
+                    evict_line.push_back(open_line[found]);
+                    evict_mask.push_back(open_mask[found]);
+                    open_line.delete(found);
+                    open_mask.delete(found);
+                end
+                if (lines_per_half - open_line.size() <= 1) begin
+                    evict_line.push_back(open_line[0]);
+                    evict_mask.push_back(open_mask[0]);
+                    open_line.delete(0);
+                    open_mask.delete(0);
+                end
+            end
+            foreach (open_line[k]) begin
+                evict_line.push_back(open_line[k]);
+                evict_mask.push_back(open_mask[k]);
+            end
         end
     endfunction
 
@@ -197,6 +259,8 @@ package bench_pkg;
     // every start opens a new tag, so that overlaps are judged within one pass
     int unsigned write_tag = 0;
     longint unsigned tag_words [$];
+    longint unsigned burst_line [$];
+    bit [15:0] burst_mask [$];
     real beat_time [$];
     int beat_entries [$];
     real first_address_time = -1.0;
@@ -206,6 +270,8 @@ package bench_pkg;
     function automatic void begin_tag();
         write_tag++;
         tag_words.delete();
+        burst_line.delete();
+        burst_mask.delete();
         beat_time.delete();
         beat_entries.delete();
         first_address_time = -1.0;

@@ -28,9 +28,10 @@ module uelzen_bin_tb;
     localparam int TABLE_BURSTS = 512;
     localparam int CLEAR_CYCLES = 128;
     localparam int LATENCY_BOUND = 12;
+    localparam int LINES_PER_HALF = 8;
 
-    // clk or pclk edges from a reset pin falling to its port flops in reset: two synchronizer
-    // stages and the reset register, then the port flop (and the partition reset pipeline on clk)
+    // edges from a reset pin falling until the port flops are in reset, through two synchronizer
+    // stages, the reset register and the port flop, and on clk also the partition reset pipeline
     localparam int CORE_RESET_GRACE = 8;
     localparam int APB_RESET_GRACE = 4;
 
@@ -234,7 +235,7 @@ module uelzen_bin_tb;
             last_taken = 1;
         if (settled && !traffic_expected && (axi_awvalid === 1'b1 || axi_wvalid === 1'b1))
             fail($sformatf("AXI valid while no pass runs: awvalid %b at %010h, wvalid %b", axi_awvalid, axi_awaddr, axi_wvalid));
-        if (rst_n && core_run_edges > 64 && traffic_expected && axi_bready !== 1'b1)
+        if (rst_n && core_run_edges > 64 && axi_bready !== 1'b1)
             fail("axi_bready low out of reset");
     end
 
@@ -610,6 +611,63 @@ module uelzen_bin_tb;
         end
     endfunction
 
+    // bursts of pass two against the eviction model, for streams that leave every half uncontended
+    function automatic void check_bursts_exact();
+        int expected [longint unsigned];
+        int seen [longint unsigned];
+        int differences;
+        longint unsigned list_line;
+        list_line = list_address >> 6;
+        model_evictions(list_line, LINES_PER_HALF);
+        foreach (evict_line[k]) begin
+            expected[(evict_line[k] << 16) | evict_mask[k]]++;
+            seen[(evict_line[k] << 16) | evict_mask[k]] += 0;
+        end
+        foreach (burst_line[k]) begin
+            seen[(burst_line[k] << 16) | burst_mask[k]]++;
+            expected[(burst_line[k] << 16) | burst_mask[k]] += 0;
+        end
+        differences = 0;
+        foreach (seen[key])
+            if (seen[key] != expected[key]) begin
+                differences++;
+                if (differences <= 5)
+                    fail($sformatf("burst to list line %0d with entries %04h seen %0d times, the eviction rule gives %0d",
+                                   (key >> 16) - list_line, key[15:0], seen[key], expected[key]));
+            end
+        if (differences > 5)
+            fail($sformatf("%0d bursts differ from the eviction rule in all (%0d seen, %0d expected)",
+                           differences, burst_line.size(), evict_line.size()));
+    endfunction
+
+    // a line that lies inside one region must leave full when the stream fills it in entry order
+    function automatic void check_lines_leave_full();
+        int partial;
+        longint unsigned list_line;
+        list_line = list_address >> 6;
+        partial = 0;
+        foreach (burst_line[k]) begin
+            longint first;
+            if (burst_mask[k] == 16'hffff)
+                continue;
+            first = 16 * (longint'(burst_line[k]) - longint'(list_line));
+            if (first >= 0 && first + 15 < total_entries && region_of_entry(int'(first)) == region_of_entry(int'(first) + 15)) begin
+                partial++;
+                if (partial <= 3)
+                    fail($sformatf("list line %0d inside region %0d left with entries %04h", burst_line[k] - list_line,
+                                   region_of_entry(int'(first)), burst_mask[k]));
+            end
+        end
+        if (partial > 3)
+            fail($sformatf("%0d lines inside a region left partly filled", partial));
+    endfunction
+
+    localparam int BURSTS_UNCHECKED = 0;
+    localparam int BURSTS_EXACT = 1;
+    localparam int BURSTS_FULL_LINES = 2;
+
+    int burst_check = BURSTS_UNCHECKED;
+
     // pass one ends at DONE1 with the table written
     task automatic begin_pass_body(int command, bit [63:0] records[$], output bit accepted);
         if (command == 1)
@@ -638,6 +696,11 @@ module uelzen_bin_tb;
             wait_done(STATE_DONE2);
             check_accepted(records);
             check_lists();
+            if (burst_check == BURSTS_EXACT)
+                check_bursts_exact();
+            if (burst_check == BURSTS_FULL_LINES)
+                check_lines_leave_full();
+            burst_check = BURSTS_UNCHECKED;
             check_status(STATE_DONE2, dropped_updates != 0, error_responses != 0);
             check_counters(records.size(), responses, dropped_updates);
         end
@@ -892,6 +955,7 @@ module uelzen_bin_tb;
         rate_one = real'(updates_full - updates_prefix) / ((span_full - span_prefix) / period_ns);
 
         // pass two where the IDs leave, because the record FIFO would hide a shortfall at the link
+        burst_check = BURSTS_FULL_LINES;
         run_pass(2, records);
         rate_two = write_side_rate(total_entries, "workload pass two");
 
@@ -986,6 +1050,7 @@ module uelzen_bin_tb;
         sram_probe_pkg::record_buffer_writes = 1;
         start_pass_checked(2);
         feed_spaced(records, 24);
+        burst_check = BURSTS_EXACT;
         end_pass(2, records);
         sram_probe_pkg::record_buffer_writes = 0;
         worst = measure_latency(0, records.size(), "latency");
@@ -1087,27 +1152,22 @@ module uelzen_bin_tb;
         run_pass(2, next);
 
         // short pulses while a CMD write waits
-        for (int offset = 0; offset < 4; offset++)
+        for (int offset = -1; offset < 3; offset++)
             short_pulse(offset);
 
         random_boxes(120, 32'hc200_0000, 5, next);
         run_frame(next, next);
     endtask
 
-    // four clk cycles of core reset between two pclk edges
+    // four clk cycles of core reset between two pclk edges, in the setup cycle of a CMD write
+    // (offset -1) or in one of its access cycles
     task automatic short_pulse(int offset);
         bit error;
-        bit done;
-        done = 0;
         fork
+            apb.write(REG_CMD, 1, error);
             begin
-                apb.write(REG_CMD, 1, error);
-                done = 1;
-            end
-            begin
-                while (!apb.in_access)
-                    @(posedge pclk);
-                repeat (offset) @(posedge pclk);
+                wait (apb_psel === 1'b1);
+                repeat (offset + 1) @(posedge pclk);
                 @(posedge clk);
                 #0.1 rst_n = 0;
                 link_open = 0;
@@ -1116,7 +1176,10 @@ module uelzen_bin_tb;
                 #0.1 rst_n = 1;
             end
         join
-        note($sformatf("CMD write with a short core reset in access cycle %0d ended %s", offset, error ? "with pslverr" : "normally"));
+        if (error)
+            note($sformatf("CMD write with a short core reset at pclk cycle %0d of its access ended with pslverr", offset));
+        else
+            note($sformatf("CMD write with a short core reset at pclk cycle %0d of its access ended normally", offset));
         wait_core_ready();
         if (prim_ready !== 1'b0)
             fail("prim_ready high after a short core reset");
@@ -1291,6 +1354,31 @@ module uelzen_bin_tb;
         check_status(STATE_DONE2, 0, 0);
     endtask
 
+    // a window on each of several positions in turn, each tile taking one line of 16 entries
+    function automatic void window_rounds(int positions, bit [31:0] first_id, output bit [63:0] records[$]);
+        records.delete();
+        for (int round = 0; round < 16; round++)
+            for (int position = 0; position < positions; position++)
+                records.push_back(make_record(first_id + records.size(), 8 * position, 8 * position + 3,
+                                              2 * position, 2 * position + 1));
+        finish_stream(records);
+    endfunction
+
+    task automatic spaced_pass_two(bit [63:0] records[$], int spacing, string label, inout int worst);
+        int latency;
+        model_pass_two(records);
+        sram_probe_pkg::buffer_writes.delete();
+        sram_probe_pkg::record_buffer_writes = 1;
+        start_pass_checked(2);
+        feed_spaced(records, spacing);
+        burst_check = BURSTS_EXACT;
+        end_pass(2, records);
+        sram_probe_pkg::record_buffer_writes = 0;
+        latency = measure_latency(0, records.size(), label);
+        if (latency > worst)
+            worst = latency;
+    endtask
+
     // lines of one half outnumber its buffer lines
     task automatic test_many_lines();
         bit [63:0] pass1[$];
@@ -1298,7 +1386,6 @@ module uelzen_bin_tb;
         bit [63:0] records[$];
         bit [31:0] id;
         bit ok;
-        bit accepted;
         int worst;
         int spaced;
 
@@ -1308,15 +1395,17 @@ module uelzen_bin_tb;
         worst = 0;
         if (ok) begin
             run_pass(1, pass1);
-            model_pass_two(pass2);
-            sram_probe_pkg::buffer_writes.delete();
-            sram_probe_pkg::record_buffer_writes = 1;
-            start_pass_checked(2);
-            feed_spaced(pass2, 10);
-            end_pass(2, pass2);
-            sram_probe_pkg::record_buffer_writes = 0;
-            worst = measure_latency(0, pass2.size(), "many_lines case");
+            spaced_pass_two(pass2, 10, "many_lines case", worst);
         end
+
+        // six lines in turn leave every half two free lines, so each line leaves full,
+        // and seven put every half at the eviction-ahead threshold
+        for (int positions = 6; positions <= 7; positions++) begin
+            window_rounds(positions, 32'h7600_0000 + (positions << 16), records);
+            run_pass(1, records);
+            spaced_pass_two(records, 10, $sformatf("%0d lines a half", positions), worst);
+        end
+        records.delete();
 
         // twelve lines in slice 0 half 0 and ten in slice 3 half 1, round robin
         id = 32'h7700_0000;
