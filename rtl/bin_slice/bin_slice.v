@@ -1,5 +1,5 @@
 module bin_slice #(
-    parameter WCB_LINES = 16
+    parameter WCB_LINES = 32
 ) (
     input  wire         clk,
     input  wire         rst_n,
