@@ -14,6 +14,11 @@ module reset_synchronizer (
     );
 
     // scan capture drives the reset from the pin
-    assign sync_rst_n = test_mode ? async_rst_n : synced_rst_n;
+    reset_bypass u_bypass (
+        .test_mode        (test_mode),
+        .pin_rst_n        (async_rst_n),
+        .functional_rst_n (synced_rst_n),
+        .rst_n            (sync_rst_n)
+    );
 
 endmodule

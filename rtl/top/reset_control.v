@@ -119,9 +119,32 @@ module reset_control (
     assign apb_in_reset = !test_mode && (apb_request_seen || apb_reset_seen);
 
     // scan capture takes every reset from its pin
-    assign core_rst_n = test_mode ? rst_n : !core_reset;
-    assign core_cdc_rst_n = test_mode ? rst_n : !core_cdc_reset;
-    assign apb_rst_n = test_mode ? presetn : !apb_reset;
-    assign apb_cdc_rst_n = test_mode ? presetn : !apb_cdc_reset;
+    reset_bypass u_core_bypass (
+        .test_mode        (test_mode),
+        .pin_rst_n        (rst_n),
+        .functional_rst_n (!core_reset),
+        .rst_n            (core_rst_n)
+    );
+
+    reset_bypass u_core_cdc_bypass (
+        .test_mode        (test_mode),
+        .pin_rst_n        (rst_n),
+        .functional_rst_n (!core_cdc_reset),
+        .rst_n            (core_cdc_rst_n)
+    );
+
+    reset_bypass u_apb_bypass (
+        .test_mode        (test_mode),
+        .pin_rst_n        (presetn),
+        .functional_rst_n (!apb_reset),
+        .rst_n            (apb_rst_n)
+    );
+
+    reset_bypass u_apb_cdc_bypass (
+        .test_mode        (test_mode),
+        .pin_rst_n        (presetn),
+        .functional_rst_n (!apb_cdc_reset),
+        .rst_n            (apb_cdc_rst_n)
+    );
 
 endmodule
