@@ -68,6 +68,7 @@ signoff_run = taskset -c $(SIGNOFF_CORES) signoff run -j $(SIGNOFF_JOBS) signoff
 
 include tools/tools.mk
 -include flow/pnr.mk
+-include tests/checks/checks.mk
 
 .PHONY: all synth eqcheck early validate bench ci check-flow clean-synth signoff FORCE
 FORCE:

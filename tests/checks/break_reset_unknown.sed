@@ -1,0 +1,1 @@
+0,/apb_pslverr <= 1'b0;/{/apb_pslverr <= 1'b0;/d}

@@ -1,0 +1,42 @@
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+
+# kit cell models, read from the slow Liberty of every Vt
+KIT_CELL_LIBERTY = $(wildcard $(foreach vt,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+$(CHECKS)/cells/cells.v: $(KIT_CELL_LIBERTY)
+	@mkdir -p $(@D)
+	yosys -q -l $(@D)/yosys.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	mv $@.new $@
+
+# control outputs after reset, four states
+# $(call reset_unknown_run,FOLDER,RTL_FILES)
+define reset_unknown_run
+rm -rf $1
+	mkdir -p $1
+	printf '%s\n' -v $(CHECKS)/cells/cells.v tb/sram_probe_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v \
+	    tests/checks/ICGx1_ASAP7_75t_L.sv $2 tests/checks/reset_unknown_tb.sv > $1/files.f
+	status=0; $(call four_state_sim,$1/files.f,reset_unknown_tb,$1/sim.log) || status=$$?; echo $$status > $1/status
+	grep -E 'PASS|FAIL|rror' $1/sim.log | head -n 12 || true
+endef
+
+RESET_UNKNOWN_INPUTS = $(CHECKS)/cells/cells.v $(RTL_uelzen_bin) tests/checks/reset_unknown_tb.sv tests/checks/ICGx1_ASAP7_75t_L.sv
+
+check-reset-unknown: $(RESET_UNKNOWN_INPUTS)
+	$(call reset_unknown_run,$(CHECKS)/reset_unknown,$(RTL_uelzen_bin))
+	test "$$(cat $(CHECKS)/reset_unknown/status)" = 0
+	grep -q '^PASS reset_unknown' $(CHECKS)/reset_unknown/sim.log
+
+# apb_pslverr without its reset must be caught
+check-reset-unknown-fault: $(RESET_UNKNOWN_INPUTS) tests/checks/break_reset_unknown.sed
+	mkdir -p $(CHECKS)/reset_unknown_fault_rtl
+	sed -f tests/checks/break_reset_unknown.sed rtl/top/apb_regs.v > $(CHECKS)/reset_unknown_fault_rtl/apb_regs.v
+	! cmp -s rtl/top/apb_regs.v $(CHECKS)/reset_unknown_fault_rtl/apb_regs.v
+	$(call reset_unknown_run,$(CHECKS)/reset_unknown_fault,$(filter-out rtl/top/apb_regs.v,$(RTL_uelzen_bin)) $(CHECKS)/reset_unknown_fault_rtl/apb_regs.v)
+	test "$$(cat $(CHECKS)/reset_unknown_fault/status)" != 0
+	grep -q 'apb_pslverr is unknown' $(CHECKS)/reset_unknown_fault/sim.log
+	! grep -q '^PASS reset_unknown' $(CHECKS)/reset_unknown_fault/sim.log
+	@echo "the check caught apb_pslverr without its reset"
+
+.PHONY: check-reset-unknown check-reset-unknown-fault
