@@ -16,6 +16,7 @@ module apb_master (
     localparam int WAIT_LIMIT = 400;
 
     bit in_access = 0;
+    int wait_cycles = 0;
 
     initial begin
         psel = 0;
@@ -44,6 +45,7 @@ module apb_master (
             waited++;
         end while (pready !== 1'b1 && waited < WAIT_LIMIT);
         timed_out = pready !== 1'b1;
+        wait_cycles = waited - 1;
         read_data = prdata;
         error = pslverr === 1'b1;
         if (timed_out)

@@ -38,12 +38,20 @@ module axi_write_memory (
     longint unsigned cycle = 0;
 
     bit address_waiting = 0;
-    bit [39:0] held_address;
-    bit [7:0] held_length;
+    logic [39:0] held_address;
+    logic [7:0] held_length;
     bit data_waiting = 0;
-    bit [255:0] held_data;
-    bit [31:0] held_strobe;
-    bit held_last;
+    logic [255:0] held_data;
+    logic [31:0] held_strobe;
+    logic held_last;
+
+    // bytes without strobe carry no defined value, so only strobed bytes must hold
+    function automatic bit beat_changed();
+        for (int lane = 0; lane < 32; lane++)
+            if (held_strobe[lane] && wdata[8 * lane +: 8] !== held_data[8 * lane +: 8])
+                return 1;
+        return wstrb !== held_strobe || wlast !== held_last;
+    endfunction
 
     initial begin
         awready = 0;
@@ -54,6 +62,8 @@ module axi_write_memory (
     end
 
     function automatic void take_address();
+        if ($isunknown({awaddr, awlen}))
+            fail("AWADDR or AWLEN unknown on an address handshake");
         if (awsize !== 3'd5)
             fail($sformatf("AWSIZE %0d at %010h", awsize, awaddr));
         if (awburst !== 2'd1)
@@ -83,6 +93,13 @@ module axi_write_memory (
                 entries++;
         if (wstrb == 0)
             fail("write beat without any strobe");
+        if ($isunknown({wstrb, wlast}))
+            fail("WSTRB or WLAST unknown on a write beat");
+        for (int lane = 0; lane < 32; lane++)
+            if (wstrb[lane] === 1'b1 && $isunknown(wdata[8 * lane +: 8])) begin
+                fail($sformatf("strobed byte %0d of a write beat is unknown", lane));
+                break;
+            end
         beat_data.push_back(wdata);
         beat_strobe.push_back(wstrb);
         beat_last.push_back(wlast);
@@ -145,8 +162,8 @@ module axi_write_memory (
             // a valid stays, unchanged, until its handshake
             if (address_waiting && (awvalid !== 1'b1 || awaddr !== held_address || awlen !== held_length))
                 fail("AWVALID or the address changed before AWREADY");
-            if (data_waiting && (wvalid !== 1'b1 || wdata !== held_data || wstrb !== held_strobe || wlast !== held_last))
-                fail("WVALID or the beat changed before WREADY");
+            if (data_waiting && (wvalid !== 1'b1 || beat_changed()))
+                fail($sformatf("WVALID or the beat changed before WREADY: valid %b strobe %h, held %h", wvalid, wstrb, held_strobe));
             if ($isunknown({awvalid, wvalid, bready}))
                 fail("AXI valid or ready unknown out of reset");
 

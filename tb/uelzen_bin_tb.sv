@@ -28,7 +28,7 @@ module uelzen_bin_tb;
     localparam int TABLE_BURSTS = 512;
     localparam int CLEAR_CYCLES = 128;
     localparam int LATENCY_BOUND = 12;
-    localparam int LINES_PER_HALF = 8;
+    localparam int LINES_PER_HALF = 16;
 
     // edges from a reset pin falling until the port flops are in reset, through two synchronizer
     // stages, the reset register and the port flop, and on clk also the partition reset pipeline
@@ -287,10 +287,18 @@ module uelzen_bin_tb;
         end
     end
 
-    // register access
+    // register access, without wait states except on CMD writes and right after APB reset
+    bit apb_waits_allowed = 0;
+
+    function automatic void check_wait_states(bit write, bit [11:0] address);
+        if (apb.wait_cycles != 0 && !apb_waits_allowed && !(write && address[11:2] == REG_CMD[11:2]))
+            fail($sformatf("APB %s of %03h took %0d wait states", write ? "write" : "read", address, apb.wait_cycles));
+    endfunction
+
     task automatic reg_write(bit [11:0] address, bit [31:0] data, bit expect_error = 0);
         bit error;
         apb.write(address, data, error);
+        check_wait_states(1, address);
         if (error != expect_error)
             fail($sformatf("APB write %08h to %03h: pslverr %0b, expected %0b", data, address, error, expect_error));
         if (address == REG_IRQ_EN && !error) begin
@@ -302,6 +310,7 @@ module uelzen_bin_tb;
     task automatic reg_read(bit [11:0] address, output bit [31:0] data, input bit expect_error = 0);
         bit error;
         apb.read(address, data, error);
+        check_wait_states(0, address);
         if (error != expect_error)
             fail($sformatf("APB read of %03h: pslverr %0b, expected %0b", address, error, expect_error));
     endtask
@@ -448,6 +457,7 @@ module uelzen_bin_tb;
     // passes
     real start_time = 0.0;
     int pass_command = 0;
+    bit [31:0] command_upper = '0;
 
     task automatic start_pass_body(int command, output bit accepted);
         bit error;
@@ -458,14 +468,34 @@ module uelzen_bin_tb;
         last_taken = 0;
         start_time = $realtime;
         pass_command = command;
-        apb.write(REG_CMD, command, error);
+        apb.write(REG_CMD, {command_upper[31:2], command[1:0]}, error);
         accepted = !error;
         if (!accepted) begin
             traffic_expected = 0;
             link_open = 0;
             return;
         end
-        repeat (2) @(posedge pclk);
+
+        // the clear holds pass one back, so its counters and flags still read 0
+        if (command == 1) begin
+            int state;
+            bit overflow;
+            bit axi_error;
+            bit core_reset;
+            reg_expect(REG_RECORDS, 0, "RECORDS after start 1");
+            read_status(state, overflow, axi_error, core_reset);
+            if (state < STATE_PASS1 || state > STATE_DONE1 || overflow || axi_error)
+                fail($sformatf("STATUS state %0d overflow %0b axi_error %0b after start 1", state, overflow, axi_error));
+            reg_expect(REG_DROPPED, 0, "DROPPED after start 1");
+        end else begin
+            int state;
+            bit overflow;
+            bit axi_error;
+            bit core_reset;
+            read_status(state, overflow, axi_error, core_reset);
+            if (state < STATE_PASS2)
+                fail($sformatf("STATUS state %0d after start 2", state));
+        end
         if (irq !== 1'b0)
             fail($sformatf("irq still high after start %0d was accepted", command));
         irq_rises = 0;
@@ -964,7 +994,21 @@ module uelzen_bin_tb;
         $display("FIGURE updates_per_cycle %0.3f", rate_one < rate_two ? rate_one : rate_two);
     endtask
 
-    // latency of the IDs written into the write-combining SRAMs
+    // latency of the IDs written into the write-combining SRAMs, each write timed at the rising
+    // edge before the falling edge that first sees it, because one simulator cuts the model's
+    // own time stamp to whole nanoseconds
+    real buffer_write_time [$];
+
+    always @(negedge clk)
+        while (buffer_write_time.size() < sram_probe_pkg::buffer_writes.size())
+            buffer_write_time.push_back($realtime - period_ns / 2.0);
+
+    task automatic start_buffer_log();
+        sram_probe_pkg::buffer_writes.delete();
+        buffer_write_time.delete();
+        sram_probe_pkg::record_buffer_writes = 1;
+    endtask
+
     real latency_accept [bit [31:0]];
     int latency_expected [bit [31:0]];
 
@@ -999,6 +1043,8 @@ module uelzen_bin_tb;
         foreach (sram_probe_pkg::buffer_writes[position]) begin
             sram_probe_pkg::write_event_t item;
             item = sram_probe_pkg::buffer_writes[position];
+            if (position >= buffer_write_time.size())
+                break;
             for (int half = 0; half < 2; half++) begin
                 bit [31:0] id;
                 int cycles;
@@ -1007,7 +1053,10 @@ module uelzen_bin_tb;
                 id = item.data[32 * half +: 32];
                 if (!latency_accept.exists(id))
                     continue;
-                cycles = int'((real'(item.time_ps) / 1000.0 - latency_accept[id]) / period_ns + 0.5);
+                cycles = int'((buffer_write_time[position] - latency_accept[id]) / period_ns);
+                if ($test$plusargs("verbose"))
+                    note($sformatf("%s: ID %08h taken at %0.3f ns, written at %0.3f ns into word %0d, %0d cycles",
+                                   label, id, latency_accept[id], buffer_write_time[position], item.address, cycles));
                 found[id]++;
                 if (cycles > worst)
                     worst = cycles;
@@ -1046,8 +1095,7 @@ module uelzen_bin_tb;
 
         // one record at a time, each after the previous one has left the pipeline
         model_pass_two(records);
-        sram_probe_pkg::buffer_writes.delete();
-        sram_probe_pkg::record_buffer_writes = 1;
+        start_buffer_log();
         start_pass_checked(2);
         feed_spaced(records, 24);
         burst_check = BURSTS_EXACT;
@@ -1208,7 +1256,9 @@ module uelzen_bin_tb;
 
         // in DONE1 a replayed start 1 would show as a new pass
         apb_reset_pulse(6);
+        apb_waits_allowed = 1;
         reg_expect(REG_ID, BLOCK_ID, "ID in the first cycle after APB reset");
+        apb_waits_allowed = 0;
         check_addresses(40'h0, 40'h0);
         reg_expect(REG_IRQ_EN, 0, "IRQ_EN after APB reset");
         repeat (40) @(posedge pclk);
@@ -1227,6 +1277,9 @@ module uelzen_bin_tb;
         apb_reset_pulse(5);
 
         // the core must keep the addresses it copied at the start
+        apb_waits_allowed = 1;
+        reg_write(REG_LIST_LO, 32'h0);
+        apb_waits_allowed = 0;
         write_addresses(40'h33_0000_0000, 40'h34_0000_0000);
         check_addresses(40'h33_0000_0000, 40'h34_0000_0000);
         end_pass(2, records);
@@ -1315,6 +1368,11 @@ module uelzen_bin_tb;
         reg_write(REG_CMD, 3, 1);
         reg_write(REG_CMD, 2, 1);
         reg_expect(12'h003, BLOCK_ID, "ID at byte address 003");
+        reg_write(REG_ID, 32'h0, 0);
+        reg_write(REG_STATUS, 32'hffff_ffff, 0);
+        reg_write(REG_RECORDS, 32'h1234, 0);
+        reg_expect(REG_ID, BLOCK_ID, "ID after a write");
+        reg_expect(REG_RECORDS, 0, "RECORDS after a write");
         check_status(STATE_IDLE, 0, 0);
     endtask
 
@@ -1359,16 +1417,15 @@ module uelzen_bin_tb;
         records.delete();
         for (int round = 0; round < 16; round++)
             for (int position = 0; position < positions; position++)
-                records.push_back(make_record(first_id + records.size(), 8 * position, 8 * position + 3,
-                                              2 * position, 2 * position + 1));
+                records.push_back(make_record(first_id + records.size(), 4 * (position % 16), 4 * (position % 16) + 3,
+                                              2 * (position / 16), 2 * (position / 16) + 1));
         finish_stream(records);
     endfunction
 
     task automatic spaced_pass_two(bit [63:0] records[$], int spacing, string label, inout int worst);
         int latency;
         model_pass_two(records);
-        sram_probe_pkg::buffer_writes.delete();
-        sram_probe_pkg::record_buffer_writes = 1;
+        start_buffer_log();
         start_pass_checked(2);
         feed_spaced(records, spacing);
         burst_check = BURSTS_EXACT;
@@ -1398,31 +1455,31 @@ module uelzen_bin_tb;
             spaced_pass_two(pass2, 10, "many_lines case", worst);
         end
 
-        // six lines in turn leave every half two free lines, so each line leaves full,
-        // and seven put every half at the eviction-ahead threshold
-        for (int positions = 6; positions <= 7; positions++) begin
+        // two lines short of the buffer leave every half two free lines, so each line leaves full,
+        // and one short puts every half at the eviction-ahead threshold
+        for (int positions = LINES_PER_HALF - 2; positions < LINES_PER_HALF; positions++) begin
             window_rounds(positions, 32'h7600_0000 + (positions << 16), records);
             run_pass(1, records);
             spaced_pass_two(records, 10, $sformatf("%0d lines a half", positions), worst);
         end
         records.delete();
 
-        // twelve lines in slice 0 half 0 and ten in slice 3 half 1, round robin
+        // more lines than the buffer holds, round robin in slice 0 half 0 and slice 3 half 1
         id = 32'h7700_0000;
         for (int round = 0; round < 24; round++) begin
-            for (int k = 0; k < 12; k++)
-                records.push_back(make_record(id + records.size(), 4 * k, 4 * k, 2 * k, 2 * k));
+            for (int k = 0; k < LINES_PER_HALF + 4; k++)
+                records.push_back(make_record(id + records.size(), 4 * (k % 16), 4 * (k % 16), 2 * (k / 16), 2 * (k / 16)));
             if (round < 20)
-                for (int k = 0; k < 10; k++)
-                    records.push_back(make_record(id + records.size(), 4 * k + 3, 4 * k + 3, 2 * k + 5, 2 * k + 5));
+                for (int k = 0; k < LINES_PER_HALF + 2; k++)
+                    records.push_back(make_record(id + records.size(), 4 * (k % 16) + 3, 4 * (k % 16) + 3,
+                                                  2 * (k / 16) + 5, 2 * (k / 16) + 5));
         end
         finish_stream(records);
         run_pass(1, records);
         model_pass_two(records);
-        sram_probe_pkg::buffer_writes.delete();
-        sram_probe_pkg::record_buffer_writes = 1;
+        start_buffer_log();
         start_pass_checked(2);
-        spaced = 12 * 22;
+        spaced = 12 * (2 * LINES_PER_HALF + 6);
         feed_spaced(records[0:spaced - 1], 9);
         source_push(records[spaced:records.size() - 1]);
         end_pass(2, records);
@@ -1450,6 +1507,7 @@ module uelzen_bin_tb;
         wready_percent = random_range(50, 100);
         response_delay_max = random_range(0, 8);
         source_gap_percent = random_range(0, 30);
+        command_upper = random_word();
         note($sformatf("seed %0d: list %010h table %010h awready %0d%% wready %0d%% response delay %0d gaps %0d%%",
                        seed, list, table_start, awready_percent, wready_percent, response_delay_max, source_gap_percent));
         for (int frame = 0; frame < 2; frame++) begin
