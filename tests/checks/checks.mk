@@ -40,3 +40,21 @@ check-reset-unknown-fault: $(RESET_UNKNOWN_INPUTS) tests/checks/break_reset_unkn
 	@echo "the check caught apb_pslverr without its reset"
 
 .PHONY: check-reset-unknown check-reset-unknown-fault
+
+# IR drop of the partitions added to the top's, per rail
+IR_LIMIT_PCT := 2.5
+IR_REPORT_TOP ?= $(BUILD)/signoff/uelzen_bin/report.json
+IR_REPORTS_PARTITIONS ?= $(BUILD)/signoff/bin_slice/report.json $(BUILD)/signoff/front_end/report.json
+
+check-ir-sum:
+	tclsh tests/checks/ir_sum.tcl $(IR_LIMIT_PCT) $(IR_REPORT_TOP) $(IR_REPORTS_PARTITIONS)
+
+# a slice over its share that takes VDD over the limit, and a missing report
+check-ir-sum-fault:
+	! tclsh tests/checks/ir_sum.tcl $(IR_LIMIT_PCT) tests/cases/ir_over/uelzen_bin/report.json \
+	    tests/cases/ir_over/bin_slice/report.json tests/cases/ir_over/front_end/report.json | tee $(CHECKS)/ir_sum_fault.log
+	grep -q '^FAIL ir_sum: VDD 2.570%' $(CHECKS)/ir_sum_fault.log
+	! tclsh tests/checks/ir_sum.tcl $(IR_LIMIT_PCT) $(CHECKS)/no_such/report.json tests/cases/ir_over/bin_slice/report.json
+	@echo "the check caught a summed drop over the limit and a missing report"
+
+.PHONY: check-ir-sum check-ir-sum-fault

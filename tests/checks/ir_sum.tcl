@@ -1,0 +1,89 @@
+package require json
+
+# usage: tclsh ir_sum.tcl LIMIT_PCT TOP_REPORT PARTITION_REPORT...
+lassign $argv limit top_report
+set partition_reports [lrange $argv 2 end]
+set problems {}
+
+# worst drop of each rail in one level's sign-off report
+proc rail_drops {report} {
+    if {![file exists $report]} {
+        error "$report is missing"
+    }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    if {[catch {json::json2dict $text} data]} {
+        error "$report is not JSON"
+    }
+    if {![dict exists $data checks ir items]} {
+        error "$report holds no ir check"
+    }
+    set drops {}
+    foreach item [dict get $data checks ir items] {
+        set name [dict get $item name]
+        if {![regexp {^drop/(\S+)$} $name -> rail]} continue
+        if {[dict get $item status] eq "error"} {
+            error "$report: $name could not run: [dict get $item text]"
+        }
+        if {![regexp {^([0-9.eE+-]+) %} [dict get $item text] -> percent] || ![string is double -strict $percent]} {
+            error "$report: $name has no drop in '[dict get $item text]'"
+        }
+        dict set drops $rail $percent
+    }
+    if {[dict size $drops] == 0} {
+        error "$report has no rail drop"
+    }
+    return $drops
+}
+
+if {[llength $partition_reports] == 0} {
+    lappend problems "no partition report given"
+}
+if {[catch {rail_drops $top_report} top_drops]} {
+    lappend problems $top_drops
+    set top_drops {}
+}
+set partition_drops {}
+foreach report $partition_reports {
+    if {[catch {rail_drops $report} drops]} {
+        lappend problems $drops
+    } else {
+        dict set partition_drops $report $drops
+    }
+}
+
+# every rail of the top adds the worst partition's drop on it
+set figures {}
+set over {}
+dict for {rail top_drop} $top_drops {
+    set worst 0.0
+    set worst_level none
+    foreach report $partition_reports {
+        if {![dict exists $partition_drops $report]} continue
+        if {![dict exists $partition_drops $report $rail]} {
+            lappend problems "$report has no drop on $rail"
+            continue
+        }
+        set drop [dict get $partition_drops $report $rail]
+        if {$drop > $worst} {
+            set worst $drop
+            set worst_level [file tail [file dirname $report]]
+        }
+    }
+    set total [expr {$top_drop + $worst}]
+    lappend figures [format "%s %.3f%% (top %.3f%% + %s %.3f%%)" $rail $total $top_drop $worst_level $worst]
+    if {$total > $limit} {
+        lappend over $rail
+    }
+}
+
+if {$problems ne {}} {
+    puts "FAIL ir_sum: [join $problems {; }]"
+    exit 1
+}
+if {$over ne {}} {
+    puts "FAIL ir_sum: [join $figures {, }] against $limit% on every rail"
+    exit 1
+}
+puts "PASS ir_sum: [join $figures {, }] against $limit% on every rail"
