@@ -274,7 +274,7 @@ module uelzen_bin_tb;
     end
 
     // watchdog
-    real watchdog_ns = 400000.0;
+    real watchdog_ns = 150000.0;
 
     initial begin
         forever begin
