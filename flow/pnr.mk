@@ -74,3 +74,4 @@ doc/floorplan/%.png: flow/picture.tcl build/%/8_detail_place.odb
 .PHONY: place floorplan-pictures
 place: $(foreach level,$(PNR_LEVELS),place-$(level))
 floorplan-pictures: $(foreach level,$(PNR_LEVELS),doc/floorplan/$(level).png)
+include flow/top.mk

@@ -80,9 +80,33 @@ set macro_connects {{M6 M7 0.078}}
 set bump_pitch 40.0
 set bump_length 16.0
 
+# placement
+set place_density 0.5
+
+# scan, stitched after global placement
+# Chains 0 to 19 pass through the partitions on their own ports.
+set scan_first_chain 20
+set scan_chains {clk 4 pclk 1}
+set scan_column_width 10.0
+set scan_chain_end_exclude {*sync*.stage1*}
+
+# clock tree
+# The partitions' clock pins are sinks with the insertion delay of their views,
+# so the tree reaches each one early by that much.
+set sram_clock_names {}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 25
+
+# timing repair
+set setup_margin 10
+set hold_margin 5
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set routing_adjustment 0.2
 
-# placement
-set place_density 0.5
+# finish
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

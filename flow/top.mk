@@ -1,0 +1,34 @@
+# the top from its routed database to GDS
+TOP := build/uelzen_bin
+
+# use of the channels between the partitions, from the global routes
+$(TOP)/reports/channels.rpt: flow/top/channels.tcl flow/settings/uelzen_bin.tcl $(TOP)/10_global_route.odb
+	$(call pnr_env,uelzen_bin) $(call layout_run,$(TOP)/logs/channels.log,flow/top/channels.tcl)
+
+$(TOP)/final.def: $(TOP)/12_finish.odb
+	test -f $@
+
+# GDS: kit cells and each partition's own final GDS merged under the top
+TOP_PARTITION_GDS ?= build/bin_slice/final.gds build/front_end/final.gds
+TOP_LEF = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef)
+
+$(TOP)/klayout.lyt: $(PNR_PLATFORM)/KLayout/asap7.lyt $(TOP_LEF)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --reference-dir $(TOP) --lef-files $(TOP_LEF)
+
+# The fakeregfile macros inside the partitions have no layout of their own.
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(TOP_PARTITION_GDS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=uelzen_bin -rd in_def=$< \
+	    -rd in_files="$(foreach vt,L R SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_PARTITION_GDS)" \
+	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
+	    -rd allow_empty='fakeregfile_.*' -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 \
+	    || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
+
+LAYOUT_FINAL_uelzen_bin = $(TOP)/final.def $(TOP)/final.gds
+
+.PHONY: channels-uelzen_bin route-uelzen_bin final-uelzen_bin
+channels-uelzen_bin: $(TOP)/reports/channels.rpt
+route-uelzen_bin: $(TOP)/11_detail_route.odb
+final-uelzen_bin: $(TOP)/final.def $(TOP)/final.gds
