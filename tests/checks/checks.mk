@@ -58,3 +58,38 @@ check-ir-sum-fault:
 	@echo "the check caught a summed drop over the limit and a missing report"
 
 .PHONY: check-ir-sum check-ir-sum-fault
+
+# floorplan targets on the final layout of each level
+FINAL_DEF_bin_slice ?= $(BUILD)/bin_slice/final.def
+FINAL_DEF_front_end ?= $(BUILD)/front_end/final.def
+FINAL_DEF_uelzen_bin ?= $(BUILD)/uelzen_bin/final.def
+FINAL_FAULTS_bin_slice := utilization slvt_share scan_chains
+FINAL_FAULTS_front_end := utilization slvt_share scan_chains
+FINAL_FAULTS_uelzen_bin := slvt_share scan_chains keepout_cells keepout_wires
+
+define final_floorplan_rules
+check-floorplan-final-$1: PNR_CPUS = $(CHECK_CORES)
+check-floorplan-final-$1: PNR_THREADS = $(CHECK_THREADS)
+check-floorplan-final-$1: $$(FINAL_DEF_$1)
+	@mkdir -p $(CHECKS)/floorplan
+	$$(call pnr_env,$1) DATABASE=$$< STAGE=final \
+	    $$(call layout_run,$(CHECKS)/floorplan/final_$1.log,tests/floorplan/check_floorplan.tcl)
+
+# the check must fail on a copy with known faults
+check-floorplan-final-fault-$1: PNR_CPUS = $(CHECK_CORES)
+check-floorplan-final-fault-$1: PNR_THREADS = $(CHECK_THREADS)
+check-floorplan-final-fault-$1: $$(FINAL_DEF_$1)
+	@mkdir -p $(CHECKS)/floorplan
+	$$(call pnr_env,$1) DATABASE=$$< BROKEN=$(CHECKS)/floorplan/broken_$1.def \
+	    $$(call layout_run,$(CHECKS)/floorplan/break_$1.log,tests/floorplan/break_final.tcl)
+	if $$(call pnr_env,$1) DATABASE=$(CHECKS)/floorplan/broken_$1.def STAGE=final \
+	    $$(call layout_run,$(CHECKS)/floorplan/broken_$1.log,tests/floorplan/check_floorplan.tcl); then \
+	    echo "the floorplan check passed a broken final layout"; exit 1; fi
+	for name in $(FINAL_FAULTS_$1); do \
+	    grep -q "^FAIL $$$$name " $(CHECKS)/floorplan/broken_$1.log || { echo "the floorplan check missed $$$$name"; exit 1; }; \
+	done
+	@echo "the floorplan check caught $(FINAL_FAULTS_$1)"
+
+.PHONY: check-floorplan-final-$1 check-floorplan-final-fault-$1
+endef
+$(foreach level,$(LEVELS),$(eval $(call final_floorplan_rules,$(level))))

@@ -72,7 +72,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
         return $found
     }]
 }
-read_db $::env(DATABASE)
+# the final view may come as DEF
+if {[file extension $::env(DATABASE)] eq ".def"} {
+    read_def $::env(DATABASE)
+} else {
+    read_db $::env(DATABASE)
+}
 read_sdc $::env(SDC)
 foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $command {}
@@ -279,12 +284,26 @@ if {[dict exists $target utilization]} {
     result INFO utilization [format "%.1f%%" $utilization]
 }
 
+# SLVT share of the cells, taps, fill and decap left out
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [regexp {^(DECAP|TAPCELL|FILLER)} [$master getName]]} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set slvt_share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+check slvt_share [expr {$cells > 0 && $slvt_share <= 35.0}] [format "%d of %d cells SLVT (%.1f%%), allowed 35%%" $slvt $cells $slvt_share]
+
 # scan
 
 # the driver of a net behind buffers and inverters, and how often it was inverted
 proc source_of {net} {
     set inversions 0
-    while {$net ne "NULL" && [$net getBTerms] eq {}} {
+    while {$net ne "NULL" && [lsearch -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] INPUT] < 0} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set master [[$driver getInst] getMaster]
@@ -328,9 +347,102 @@ set chains [llength [get_ports scan_in*]]
 check scan_ports [expr {$chains == [dict get $target chains] && [llength [get_ports scan_out*]] == $chains}] \
     "$chains chains at the ports, planned [dict get $target chains]"
 if {$looped == $flops} {
-    result SKIP scan_chains "not stitched at this stage: every SI loops to its own QN"
+    if {$::env(STAGE) eq "final"} {
+        result FAIL scan_chains "not stitched: every SI loops to its own QN"
+    } else {
+        result SKIP scan_chains "not stitched at this stage: every SI loops to its own QN"
+    }
 } else {
-    result FAIL scan_chains "[expr {$flops - $looped}] of $flops flops stitched, which this check cannot trace yet"
+    # Each chain is walked back from its scan_out to its own scan_in. A partition
+    # copy at the top is crossed from its scan_out pin to its scan_in pin of the
+    # same index, since the partition checks its own chains.
+    set on_chain {}
+    set broken {}
+    set lengths {}
+    foreach port [lsort -dictionary [lmap port [get_ports scan_out*] {get_name $port}]] {
+        regexp {\[(\d+)\]} $port -> index
+        lassign [source_of [[$block findBTerm $port] getNet]] source
+        set length 0
+        set fault {}
+        while {$fault eq {}} {
+            if {[catch {$source getInst} inst]} {
+                set start [lsearch -inline -all -exact [lmap bterm [$source getBTerms] {
+                    expr {[$bterm getIoType] eq "INPUT" ? [$bterm getName] : ""}}] "scan_in\[$index\]"]
+                if {$start eq {}} {
+                    set fault "$port does not start at scan_in\[$index\]"
+                }
+                break
+            }
+            set master [$inst getMaster]
+            set pin [[$source getMTerm] getName]
+            if {[$master isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> inner]} {
+                set next [$inst findITerm "scan_in\[$inner\]"]
+            } elseif {[string match SDF* [$master getName]] && $pin eq "QN"} {
+                if {[dict exists $on_chain [$inst getName]]} {
+                    set fault "$port meets [$inst getName] a second time"
+                    break
+                }
+                dict set on_chain [$inst getName] $port
+                incr length
+                set next [$inst findITerm SI]
+            } elseif {[regexp {^DLL} [$master getName]] && $pin eq "Q"} {
+                set next [$inst findITerm D]
+            } else {
+                set fault "$port passes through [$inst getName]/$pin"
+                break
+            }
+            lassign [source_of [$next getNet]] source
+        }
+        if {$fault ne {}} {
+            lappend broken $fault
+        }
+        lappend lengths $length
+    }
+    set missed [expr {$flops - [dict size $on_chain]}]
+    check scan_chains [expr {$broken eq {} && $missed == 0}] \
+        "[dict size $on_chain] of $flops scan flops on chains of [lsort -integer -unique $lengths] flops, $missed off every chain [lrange $broken 0 2]"
+}
+
+# whether a routed wire puts a segment or via inside a box on M1 to M7
+proc wire_crosses {wire box} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    while {[set opcode [$decoder next]] != 12} {
+        switch $opcode {
+            0 - 1 - 2 - 3 {
+                set last {}
+            }
+            4 - 5 {
+                set point [$decoder getPoint]
+                set layer [$decoder getLayer]
+                set half [expr {[$layer getWidth] / 2}]
+                if {$last ne {} && [lindex $last 2] eq $layer} {
+                    lassign $last x0 y0
+                    lassign $point x1 y1
+                    set segment [list [expr {min($x0, $x1) - $half}] [expr {min($y0, $y1) - $half}] \
+                        [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
+                } else {
+                    lassign $point x y
+                    set segment [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+                }
+                if {[$layer getRoutingLevel] <= 7 && [overlaps $segment $box]} {
+                    return 1
+                }
+                set last [list {*}$point $layer]
+            }
+            6 - 7 {
+                if {$last ne {}} {
+                    lassign $last x y
+                    if {[overlaps [list $x $y [expr {$x + 1}] [expr {$y + 1}]] $box]} {
+                        return 1
+                    }
+                    set last [list $x $y [$decoder getLayer]]
+                }
+            }
+        }
+    }
+    return 0
 }
 
 # top: partitions, channels, keep-out
@@ -405,6 +517,21 @@ if {$level eq "uelzen_bin"} {
         }
     }
     check keepout_cells [expr {$inside eq {}}] "[llength $inside] cells in the keep-out [lrange $inside 0 4]"
+
+    # signal wires and vias over the keep-out, on M1 to M7
+    set crossing {}
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        incr routed
+        if {![overlaps [box_of [$wire getBBox]] $keepout]} continue
+        if {[wire_crosses $wire $keepout]} {
+            lappend crossing [$net getName]
+        }
+    }
+    check keepout_wires [expr {$crossing eq {}}] "[llength $crossing] of $routed routed signal nets cross the keep-out [lrange $crossing 0 4]"
     set rows 0
     foreach row [$block getRows] {
         if {[overlaps [box_of $row] $keepout]} {

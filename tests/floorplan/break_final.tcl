@@ -1,0 +1,82 @@
+source $::env(FLOW_DIR)/load.tcl
+if {[file extension $::env(DATABASE)] eq ".def"} {
+    read_def $::env(DATABASE)
+} else {
+    read_db $::env(DATABASE)
+}
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller] && ![regexp {^(DECAP|TAPCELL|FILLER)} [$master getName]]} {
+        lappend cells $inst
+    }
+}
+
+# two cells in five turned SLVT
+set turned 0
+foreach inst $cells {
+    if {[llength $cells] * 2 / 5 <= $turned} break
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} continue
+    set faster [$db findMaster ${base}_ASAP7_75t_SL]
+    if {$faster ne "NULL" && [$inst swapMaster $faster]} {
+        incr turned
+    }
+}
+
+# one flop taken off its chain: its SI now loops to its own QN
+foreach inst $cells {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect [[$inst findITerm QN] getNet]
+        break
+    }
+}
+
+# a partition loses one cell in ten, which takes it below its utilization
+if {$::env(LEVEL) ne "uelzen_bin"} {
+    set removed 0
+    foreach inst $cells {
+        if {$removed % 10 == 0 && ![[$inst getMaster] isSequential]} {
+            odb::dbInst_destroy $inst
+        }
+        incr removed
+    }
+}
+
+# at the top, a buffer and a signal wire in the keep-out
+if {$::env(LEVEL) eq "uelzen_bin"} {
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {![$blockage isSoft] && [$box dx] > 20000} {
+            set keepout $box
+        }
+    }
+    set center_x [expr {([$keepout xMin] + [$keepout xMax]) / 2}]
+    set center_y [expr {([$keepout yMin] + [$keepout yMax]) / 2}]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] keepout_buffer]
+    $buffer setLocation $center_x $center_y
+    $buffer setPlacementStatus PLACED
+
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+            break
+        }
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$tech findLayer M4] ROUTED
+    $encoder addPoint [expr {[$keepout xMin] - 2000}] $center_y
+    $encoder addPoint [expr {[$keepout xMax] + 2000}] $center_y
+    $encoder end
+    puts "break: [$net getName] routed across the keep-out"
+}
+
+puts "break: $turned cells turned SLVT"
+write_def $::env(BROKEN)
