@@ -2,6 +2,10 @@ include tools/checks.mk
 
 CHECKS := $(BUILD)/checks
 
+# Layout results are read as they stand and never named as prerequisites, so
+# that a check never starts a layout stage. A missing one fails the check.
+require_layout = test -f $1 || { echo "FAIL $2: $1 is missing"; exit 1; }
+
 # kit cell models, read from the slow Liberty of every Vt
 KIT_CELL_LIBERTY = $(wildcard $(foreach vt,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
@@ -70,17 +74,19 @@ FINAL_FAULTS_uelzen_bin := slvt_share scan_chains keepout_cells keepout_wires
 define final_floorplan_rules
 check-floorplan-final-$1: PNR_CPUS = $(CHECK_CORES)
 check-floorplan-final-$1: PNR_THREADS = $(CHECK_THREADS)
-check-floorplan-final-$1: $$(FINAL_DEF_$1)
+check-floorplan-final-$1:
 	@mkdir -p $(CHECKS)/floorplan
-	$$(call pnr_env,$1) DATABASE=$$< STAGE=final \
+	$$(call require_layout,$$(FINAL_DEF_$1),floorplan)
+	$$(call pnr_env,$1) DATABASE=$$(FINAL_DEF_$1) STAGE=final \
 	    $$(call layout_run,$(CHECKS)/floorplan/final_$1.log,tests/floorplan/check_floorplan.tcl)
 
 # the check must fail on a copy with known faults
 check-floorplan-final-fault-$1: PNR_CPUS = $(CHECK_CORES)
 check-floorplan-final-fault-$1: PNR_THREADS = $(CHECK_THREADS)
-check-floorplan-final-fault-$1: $$(FINAL_DEF_$1)
+check-floorplan-final-fault-$1:
 	@mkdir -p $(CHECKS)/floorplan
-	$$(call pnr_env,$1) DATABASE=$$< BROKEN=$(CHECKS)/floorplan/broken_$1.def \
+	$$(call require_layout,$$(FINAL_DEF_$1),floorplan)
+	$$(call pnr_env,$1) DATABASE=$$(FINAL_DEF_$1) BROKEN=$(CHECKS)/floorplan/broken_$1.def \
 	    $$(call layout_run,$(CHECKS)/floorplan/break_$1.log,tests/floorplan/break_final.tcl)
 	if $$(call pnr_env,$1) DATABASE=$(CHECKS)/floorplan/broken_$1.def STAGE=final \
 	    $$(call layout_run,$(CHECKS)/floorplan/broken_$1.log,tests/floorplan/check_floorplan.tcl); then \
@@ -93,3 +99,77 @@ check-floorplan-final-fault-$1: $$(FINAL_DEF_$1)
 .PHONY: check-floorplan-final-$1 check-floorplan-final-fault-$1
 endef
 $(foreach level,$(LEVELS),$(eval $(call final_floorplan_rules,$(level))))
+
+# scan shift through every chain of a stitched netlist
+SCAN_DATABASE_bin_slice ?= $(BUILD)/bin_slice/final.def
+SCAN_DATABASE_front_end ?= $(BUILD)/front_end/final.def
+SCAN_DATABASE_uelzen_bin ?= $(BUILD)/uelzen_bin/final.def
+SCAN_MODELS = -v $(CHECKS)/cells/cells.v tb/sram_probe_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v \
+	tests/checks/ICGx1_ASAP7_75t_L.sv
+
+# The top runs flat with both partitions' netlists, so its 25 chains include
+# the partitions' 20.
+SCAN_LEVELS_bin_slice = bin_slice
+SCAN_LEVELS_front_end = front_end
+SCAN_LEVELS_uelzen_bin = uelzen_bin front_end bin_slice
+SCAN_COPIES_bin_slice = 1
+SCAN_COPIES_front_end = 1
+SCAN_COPIES_uelzen_bin = 1 1 4
+
+# $(call scan_netlist,LEVEL,DATABASE,FOLDER)
+define scan_netlist
+$(call require_layout,$2,scan_shift)
+	mkdir -p $3
+	$(call pnr_env,$1) DATABASE=$2 NETLIST=$3/netlist.v FLOP_COUNT=$3/flops.txt \
+	    $(call layout_run,$3/netlist.log,tests/checks/scan_netlist.tcl)
+endef
+
+# $(call scan_shift_run,TOP,FOLDER,LEVELS,COPIES)
+define scan_shift_run
+rm -rf $2/run
+	mkdir -p $2/run
+	chains=$$(tclsh tests/checks/scan_harness.tcl $2/$1/netlist.v $1 $2/run/harness.v); \
+	flops=$$(( 0 $(foreach pair,$(join $3,$(addprefix :,$4)),+ $(word 2,$(subst :, ,$(pair))) * $$(cat $2/$(word 1,$(subst :, ,$(pair)))/flops.txt)) )); \
+	printf '%s\n' $(SCAN_MODELS) $(foreach level,$3,$2/$(level)/netlist.v) $2/run/harness.v tests/checks/scan_shift_tb.sv \
+	    -G CHAINS=$$chains +flops=$$flops > $2/run/files.f
+	status=0; $(call four_state_sim,$2/run/files.f,scan_shift_tb,$2/run/sim.log) || status=$$?; echo $$status > $2/run/status
+	grep -E '^chain|PASS|FAIL|rror' $2/run/sim.log | head -n 40 || true
+endef
+
+define scan_netlist_rules
+scan-netlist-$1-$2: PNR_CPUS = $(CHECK_CORES)
+scan-netlist-$1-$2: PNR_THREADS = $(CHECK_THREADS)
+scan-netlist-$1-$2:
+	$$(call scan_netlist,$2,$$(SCAN_DATABASE_$2),$(CHECKS)/scan/$1/$2)
+
+.PHONY: scan-netlist-$1-$2
+endef
+
+define scan_shift_rules
+$(foreach level,$(SCAN_LEVELS_$1),$(eval $(call scan_netlist_rules,$1,$(level))))
+
+check-scan-$1: $(CHECKS)/cells/cells.v $(foreach level,$(SCAN_LEVELS_$1),scan-netlist-$1-$(level))
+	$$(call scan_shift_run,$1,$(CHECKS)/scan/$1,$(SCAN_LEVELS_$1),$(SCAN_COPIES_$1))
+	test "$$$$(cat $(CHECKS)/scan/$1/run/status)" = 0
+	grep -q '^PASS scan_shift' $(CHECKS)/scan/$1/run/sim.log
+
+.PHONY: check-scan-$1
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
+
+# a slice with one flop off its chain must fail
+check-scan-fault: PNR_CPUS = $(CHECK_CORES)
+check-scan-fault: PNR_THREADS = $(CHECK_THREADS)
+check-scan-fault: $(CHECKS)/cells/cells.v
+	$(call require_layout,$(SCAN_DATABASE_bin_slice),scan_shift)
+	mkdir -p $(CHECKS)/scan_fault
+	$(call pnr_env,bin_slice) DATABASE=$(SCAN_DATABASE_bin_slice) BROKEN=$(CHECKS)/scan_fault/broken.def \
+	    $(call layout_run,$(CHECKS)/scan_fault/break.log,tests/checks/break_scan.tcl)
+	$(call scan_netlist,bin_slice,$(CHECKS)/scan_fault/broken.def,$(CHECKS)/scan_fault/bin_slice)
+	$(call scan_shift_run,bin_slice,$(CHECKS)/scan_fault,bin_slice,1)
+	test "$$(cat $(CHECKS)/scan_fault/run/status)" != 0
+	grep -q 'FAIL scan_shift' $(CHECKS)/scan_fault/run/sim.log
+	! grep -q '^PASS scan_shift' $(CHECKS)/scan_fault/run/sim.log
+	@echo "the scan check caught a flop taken off its chain"
+
+.PHONY: check-scan-fault
