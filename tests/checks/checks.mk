@@ -173,3 +173,38 @@ check-scan-fault: $(CHECKS)/cells/cells.v
 	@echo "the scan check caught a flop taken off its chain"
 
 .PHONY: check-scan-fault
+
+# flat timing across the levels, one session a corner: slack, core clock skew
+# and the partition ports against their budgets
+FLAT_NETLIST_uelzen_bin ?= $(BUILD)/uelzen_bin/final.v
+FLAT_NETLIST_front_end ?= $(BUILD)/front_end/final.v
+FLAT_NETLIST_bin_slice ?= $(BUILD)/bin_slice/final.v
+FLAT_SPEF_uelzen_bin ?= $(BUILD)/uelzen_bin/final.spef
+FLAT_SPEF_front_end ?= $(BUILD)/front_end/final.spef
+FLAT_SPEF_bin_slice ?= $(BUILD)/bin_slice/final.spef
+FLAT_SDC ?= constraints/uelzen_bin.func.sdc
+
+# $(call flat_timing,CORNER,LOG,SDC)
+define flat_timing
+$(foreach level,uelzen_bin front_end bin_slice,$(call require_layout,$(FLAT_NETLIST_$(level)),flat_timing) && $(call require_layout,$(FLAT_SPEF_$(level)),flat_timing) && ) true
+	mkdir -p $(CHECKS)/flat_timing
+	CORNER=$1 PLATFORM_DIR=$(PLATFORM_DIR) SDC=$3 \
+	    NETLISTS="$(FLAT_NETLIST_uelzen_bin) $(FLAT_NETLIST_front_end) $(FLAT_NETLIST_bin_slice)" \
+	    SPEF_uelzen_bin=$(FLAT_SPEF_uelzen_bin) SPEF_front_end=$(FLAT_SPEF_front_end) SPEF_bin_slice=$(FLAT_SPEF_bin_slice) \
+	    $(call layout_run,$2,tests/checks/flat_timing.tcl) > /dev/null 2>&1 || true
+	grep -E '^(PASS|FAIL|INFO) ' $2 || { echo "FAIL flat_timing $1: no result in $2"; tail -n 5 $2; }
+endef
+
+define flat_timing_rules
+check-flat-timing-$1: PNR_CPUS = $(CHECK_CORES)
+check-flat-timing-$1: PNR_THREADS = $(CHECK_THREADS)
+check-flat-timing-$1:
+	$$(call flat_timing,$1,$(CHECKS)/flat_timing/$1.log,$(FLAT_SDC))
+	grep -q '^PASS flat_timing $1' $(CHECKS)/flat_timing/$1.log
+
+.PHONY: check-flat-timing-$1
+endef
+$(foreach corner,slow fast,$(eval $(call flat_timing_rules,$(corner))))
+
+check-flat-timing: check-flat-timing-slow check-flat-timing-fast
+.PHONY: check-flat-timing

@@ -1,0 +1,218 @@
+set corner $::env(CORNER)
+set kit $::env(PLATFORM_DIR)
+set failures 0
+set figures {}
+
+proc result {state name text} {
+    puts [format "%-4s %-16s %s" $state $name $text]
+    if {$state ne "PASS" && $state ne "INFO"} {
+        incr ::failures
+    }
+}
+
+proc check {name condition text} {
+    result [expr {$condition ? "PASS" : "FAIL"}] $name $text
+}
+
+# technology, cells and SRAMs
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set sram_masters {fakeregfile_128x64 fakeregfile_64x64}
+foreach macro $sram_masters {
+    read_lef $kit/lef/$macro.lef
+}
+
+# Liberty of the corner; the SRAMs have a typical view only
+set code [dict get {slow SS fast FF} $corner]
+foreach vt {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${code}_nldm_${date}.lib*]
+    }
+}
+foreach macro $sram_masters {
+    read_liberty $kit/lib/NLDM/$macro.lib
+}
+
+# one netlist from every level, kept in its hierarchy
+foreach netlist $::env(NETLISTS) {
+    read_verilog $netlist
+}
+link_design -hier uelzen_bin
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# parasitics of each level, a partition's at every copy
+set copies [dict create u_front_end front_end]
+foreach index {0 1 2 3} {
+    dict set copies "g_slice\[$index\].u_slice" bin_slice
+}
+read_spef $::env(SPEF_uelzen_bin)
+dict for {copy partition} $copies {
+    read_spef -path $copy $::env(SPEF_$partition)
+}
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    result FAIL parasitics "annotation report not understood: [string trim $annotation]"
+} else {
+    check parasitics [expr {$unannotated == 0 && $partial == 0}] "$unannotated drivers without parasitics, $partial with part of them"
+}
+
+# slack
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+if {$corner eq "slow"} {
+    check setup [expr {$setup >= 0}] [format "worst %.1f ps" $setup]
+} else {
+    result INFO setup [format "worst %.1f ps, judged at the slow corner" $setup]
+}
+check hold [expr {$hold >= 0}] [format "worst %.1f ps" $hold]
+
+# clock arrival at every core register, top and partition copies
+set period [get_property [get_clocks clk] period]
+set arrivals [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock]} continue
+    if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+    set name [get_full_name $pin]
+    set part top
+    dict for {copy partition} $copies {
+        if {[string first "$copy/" $name] == 0} {
+            set part $copy
+        }
+    }
+    dict lappend arrivals $part [get_property $pin arrival_max_rise]
+}
+set all {}
+set parts {}
+foreach part [concat top [dict keys $copies]] {
+    if {![dict exists $arrivals $part]} {
+        lappend parts "$part none"
+        continue
+    }
+    set values [dict get $arrivals $part]
+    lappend all {*}$values
+    lappend parts [format "%s %.0f to %.0f" $part [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+if {[llength [dict keys $arrivals]] != 1 + [dict size $copies]} {
+    result FAIL clock_skew "registers missing from some level: [join $parts {, }]"
+} else {
+    set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+    check clock_skew [expr {$skew <= 100.0}] [format "%.1f ps over %d registers, allowed 100 ps (late arrivals in ps: %s)" \
+        $skew [llength $all] [join $parts {, }]]
+}
+
+# port budgets of the partitions from their sign-off files
+proc port_budgets {file} {
+    set channel [open $file]
+    set sections [regsub -all -line {^\[} [read $channel] "\x01\["]
+    close $channel
+    set budgets {}
+    foreach block [split $sections "\x01"] {
+        if {![string match {\[\[timing.port\]\]*} $block]} continue
+        if {![regexp {name\s*=\s*(\[[^\]]*\]|"[^"]*")} $block -> names]
+                || ![regexp {input_pct\s*=\s*\[\s*[\d.]+\s*,\s*([\d.]+)\s*\]} $block -> input_max]
+                || ![regexp {output_pct\s*=\s*\[\s*[\d.]+\s*,\s*([\d.]+)\s*\]} $block -> output_max]} {
+            error "$file: a port entry without name, input_pct or output_pct"
+        }
+        set modes func
+        regexp {modes\s*=\s*\[([^\]]*)\]} $block -> modes
+        if {[string first func $modes] < 0} continue
+        lappend budgets [list [regexp -all -inline {[^\s",\[\]]+} $names] $input_max $output_max]
+    }
+    return $budgets
+}
+
+proc budget_of {budgets port} {
+    foreach budget $budgets {
+        foreach pattern [lindex $budget 0] {
+            if {[string match $pattern $port]} {
+                return $budget
+            }
+        }
+    }
+    return {}
+}
+
+proc known_arrival {object} {
+    set arrival [get_property $object arrival_max]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+        return $arrival
+    }
+    return {}
+}
+
+# A port's arrival is taken at the first cell pins beyond it, inside the copy
+# for an input and outside for an output, so it holds the wire on that side
+# too. It counts from the mean clock arrival at the copy's registers.
+set over {}
+set untimed {}
+set checked 0
+set quiet 0
+set worst {}
+dict for {copy partition} $copies {
+    set budgets [port_budgets signoff/$partition.toml]
+    set values [dict get $arrivals $copy]
+    set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
+    foreach pin [get_pins [string map {[ \\[ ] \\]} $copy]/*] {
+        set port [lindex [split [get_full_name $pin] /] end]
+        if {$port in {clk}} continue
+        set direction [get_property $pin direction]
+        set budget [budget_of $budgets [regsub {\[\d+\]$} $port {}]]
+        if {$budget eq {}} {
+            lappend untimed "$copy/$port (no budget)"
+            continue
+        }
+        lassign $budget - input_max output_max
+        set limit [expr {$direction eq "input" ? $input_max : 100.0 - $output_max}]
+
+        # leaf pins of the port's net on the far side
+        set latest {}
+        if {$direction eq "input"} {
+            set nets [get_nets [string map {[ \\[ ] \\]} "$copy/$port"]]
+        } else {
+            set nets [get_nets -of_objects $pin]
+        }
+        foreach net $nets {
+            foreach leaf [get_pins -of_objects $net] {
+                if {[get_property $leaf is_hierarchical]} continue
+                set inside [expr {[string first "$copy/" [get_full_name $leaf]] == 0}]
+                if {[get_property $leaf direction] ne "input" || $inside != ($direction eq "input")} continue
+                lappend latest {*}[known_arrival $leaf]
+            }
+            if {$direction eq "output"} {
+                foreach top_port [get_ports -quiet -of_objects $net] {
+                    lappend latest {*}[known_arrival $top_port]
+                }
+            }
+        }
+        if {$latest eq {}} {
+            incr quiet
+            continue
+        }
+        incr checked
+        set share [expr {100.0 * ([tcl::mathfunc::max {*}$latest] - $mean) / $period}]
+        if {$worst eq {} || $share - $limit > [lindex $worst 1] - [lindex $worst 2]} {
+            set worst [list "$copy/$port" $share $limit]
+        }
+        if {$share > $limit} {
+            lappend over [format "%s/%s %.1f%% > %.0f%%" $copy $port $share $limit]
+        }
+    }
+}
+if {$untimed ne {}} {
+    result FAIL port_budgets "[llength $untimed] ports without a budget: [lrange $untimed 0 4]"
+}
+if {$worst eq {}} {
+    result FAIL port_budgets "no partition port carries a timed path"
+} else {
+    check port_budgets [expr {$over eq {}}] "[format "%d of %d ports over budget, worst %s at %.1f%% of %.0f%%, %d ports carry no timed path" \
+        [llength $over] $checked [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] $quiet] [lrange $over 0 4]"
+}
+
+puts [expr {$failures ? "FAIL flat_timing $corner: $failures failed" : "PASS flat_timing $corner"}]
+exit [expr {$failures ? 1 : 0}]
