@@ -15,8 +15,11 @@ lassign [partition_outline bin_slice] slice_width slice_height
 set core_margin 1.08
 set west_channel 12.0
 set west_band 11.8
-set arm_width 36.0
-set write_master_height 20.0
+# The keep-out takes 30 um of the arm's width level with the north slices' east
+# pins, so the arm is 50 um wide to leave 10 um of routing on either side of it.
+# The write-master region is 30 um tall, so that the AXI pins fit beside it.
+set arm_width 50.0
+set write_master_height 30.0
 set east_channel 11.5
 set east_column_height [expr {2 * $slice_height + $write_master_height}]
 
@@ -50,7 +53,7 @@ set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_groups [list \
     {ports {prim_*} edge left at center span 12} \
-    {ports {axi_*} edge right at center span 40} \
+    {ports {axi_*} edge right at center span 28} \
     [list ports clk edge bottom at $arm_center span 1] \
     [list ports {apb_* irq pclk presetn} edge bottom at [expr {$arm_center - 9}] span 16] \
     [list ports {rst_n test_mode scan_*} edge bottom at [expr {$arm_center + 9}] span 16]]

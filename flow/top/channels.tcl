@@ -17,18 +17,18 @@ lassign [dict get $outline {g_slice[0].u_slice}] slice0_left slice0_bottom slice
 lassign [dict get $outline {g_slice[2].u_slice}] - - - slice2_top
 lassign [dict get $outline {g_slice[1].u_slice}] slice1_left slice1_bottom slice1_right
 lassign [dict get $outline {g_slice[3].u_slice}] - - - slice3_top
-lassign [lindex $keepouts 0] - keepout_bottom - keepout_top
+lassign [lindex $keepouts 0] - keepout_bottom
+lassign [split $signal_layers -] bottom_layer top_layer
 
 # Each channel is cut across its run: east-west channels by a vertical line,
 # the arm and the east channel by a horizontal one.
 set band_middle [expr {($slice2_top + $slice0_bottom) / 2}]
-set write_master_middle [expr {($slice3_top + $slice1_bottom) / 2}]
 set channels [list \
     [list "west band" vertical [expr {($slice0_left + $slice0_right) / 2}] $slice2_top $slice0_bottom] \
     [list "arm, band level" horizontal $band_middle $slice0_right $slice1_left] \
-    [list "arm, keep-out level" horizontal [expr {round(($keepout_bottom + $keepout_top) / 2 * $dbu)}] $slice0_right $slice1_left] \
+    [list "arm, beside keep-out" horizontal [expr {round(($keepout_bottom + 2.0) * $dbu)}] $slice0_right $slice1_left] \
     [list "write-master region" vertical [expr {($slice1_left + $slice1_right) / 2}] $slice3_top $slice1_bottom] \
-    [list "east channel" horizontal $write_master_middle $slice1_right [$die xMax]]]
+    [list "east channel" horizontal [expr {($slice1_bottom + [lindex [dict get $outline {g_slice[1].u_slice}] 3]) / 2}] $slice1_right [$die xMax]]]
 
 # Tracks that cross a cut, less those under the keep-out, and the nets whose
 # global route crosses it, for each layer that runs across the cut.
@@ -46,8 +46,11 @@ proc cut_usage {direction at from to} {
     }
     set result {}
     set across [expr {$direction eq "vertical" ? "HORIZONTAL" : "VERTICAL"}]
+    set bottom [[[ord::get_db_tech] findLayer $::bottom_layer] getRoutingLevel]
+    set top [[[ord::get_db_tech] findLayer $::top_layer] getRoutingLevel]
     foreach layer [[ord::get_db_tech] getLayers] {
         if {[$layer getType] ne "ROUTING" || [$layer getDirection] ne $across} continue
+        if {[$layer getRoutingLevel] < $bottom || [$layer getRoutingLevel] > $top} continue
         set grid [$block findTrackGrid $layer]
         if {$grid eq "NULL"} continue
         set coordinates [expr {$direction eq "vertical" ? [$grid getGridY] : [$grid getGridX]}]
