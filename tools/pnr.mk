@@ -5,3 +5,6 @@ layout_run = taskset -c $(PNR_CPUS) laypnr -threads $(PNR_THREADS) -no_splash -l
 
 # pictures come from the open tool, which reads the placed DEF
 picture_run = QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_init -no_splash -threads $(PNR_THREADS) -log $(1) -exit $(2)
+
+# the tool's version counts among the inputs of each layout stage
+LAYOUT_WORDS = $(shell laypnr -version)
