@@ -83,5 +83,8 @@ foreach box $keepouts {
 set free_area [expr {$core_area - $macro_area - $keepout_area}]
 puts [format "sizing: %d flops, %.1f um2 of cells at scan size, %.1f um2 free, %.1f%% of the free core" \
     $flops $cell_area $free_area [expr {100.0 * $cell_area / $free_area}]]
+if {[info exists scan_cell_area] && abs($cell_area - $scan_cell_area) > 0.05 * $scan_cell_area} {
+    error [format "the netlist has %.1f um2 of cells at scan size, the outline was sized for %.1f" $cell_area $scan_cell_area]
+}
 
 write_db $build_dir/1_floorplan.odb

@@ -17,17 +17,31 @@ foreach block $blocks {
     read_lef $::env(BUILD_ROOT)/$block/abstract/$block.lef
 }
 
-# slow corner
-foreach vt {LVT RVT SLVT} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-        read_liberty [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+# corners: the slow one alone, unless the stage asks for more
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : "slow"}]
+set corner_tag {slow SS typical TT fast FF}
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+}
+foreach corner $corners {
+    set tag [dict get $corner_tag $corner]
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            read_liberty {*}$option [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+        }
+    }
+    # the SRAM views are typical only, and stand in at every corner
+    foreach macro $sram_masters {
+        read_liberty {*}$option $platform_dir/lib/NLDM/$macro.lib
+    }
+    foreach block $blocks {
+        read_liberty {*}$option $::env(BUILD_ROOT)/$block/abstract/$block.$corner.lib
     }
 }
-foreach macro $sram_masters {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
-foreach block $blocks {
-    read_liberty $::env(BUILD_ROOT)/$block/abstract/$block.slow.lib
-}
 
+# Flops, latches and clock gates stay LVT, the flavour of the clock tree.
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_*}
+foreach vt {R SL} {
+    set_dont_use [list DFF*_ASAP7_75t_$vt SDF*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt ICG*_ASAP7_75t_$vt]
+}

@@ -43,6 +43,7 @@ foreach column $macro_columns {
     set chosen {}
     foreach inst $unplaced {
         if {[[$inst getMaster] getName] ne $master} continue
+        if {[dict exists $column pattern] && ![string match [dict get $column pattern] [$inst getName]]} continue
         if {[dict exists $column index] && [macro_index $inst] ni [dict get $column index]} continue
         lappend chosen $inst
     }
@@ -83,6 +84,9 @@ foreach column $macro_columns {
             lassign $x - previous space
             set x [snap [expr {[lindex $column_right $previous] + $space}] 0.432 down]
         }
+    }
+    if {[dict exists $column shift]} {
+        set x [expr {$x + [dict get $column shift]}]
     }
     lappend column_right [expr {$x + $width}]
 

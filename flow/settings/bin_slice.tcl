@@ -1,11 +1,20 @@
-set sram_masters {fakeregfile_128x64 fakeregfile_64x64}
+set sram_masters {fakeregfile_128x64}
 set blocks {}
 
 # floorplan
-set die_size {88.128 90.18}
+# The outline follows from the netlist's cell area with every flop at scan-flop
+# size (the floorplan stage prints it and stops if it drifts by over 5%), placed
+# at the target less the growth that taps, scan, the clock tree and repair bring.
 set core_margin 1.08
 set utilization_target 52
 set utilization_growth 6
+set scan_cell_area 3248.7
+set macro_area [expr {6 * 8.36 * 33.6}]
+set die_aspect 1.02
+set core_needed [expr {$scan_cell_area * 100.0 / ($utilization_target - $utilization_growth) + $macro_area}]
+set die_width [format %.3f [expr {ceil((sqrt($core_needed / $die_aspect) + 2 * $core_margin) / 0.432) * 0.432}]]
+set core_height [expr {$core_needed / ($die_width - 2 * $core_margin)}]
+set die_size [list $die_width [format %.3f [expr {ceil($core_height / 0.27) * 0.27 + 2 * $core_margin}]]]
 set keepouts {}
 
 # pins, band edge at the bottom in R0
@@ -19,10 +28,15 @@ set pin_groups {
 
 # macros
 set macro_halo {1.08 0.54}
+# The write-combining column stands 2.16 um off the east edge, so that the
+# eviction pins beside its lower SRAM keep room to leave M4. Columns in R0 stand
+# 0.016 um right of the grid: their pins then meet the M5 tracks as those of a
+# column in MY do, with the nearest track just outside the macro. On the grid,
+# every pin of a column sat on one M5 track and the router shorted neighbours there.
 set macro_columns {
-    {master fakeregfile_128x64 count 2 x west orient MY}
-    {master fakeregfile_128x64 count 2 x {after 0 16.2} orient R0}
-    {master fakeregfile_64x64 count 2 x east orient R0}
+    {master fakeregfile_128x64 pattern *u_bank_pipe* count 2 x west orient MY}
+    {master fakeregfile_128x64 pattern *u_bank_pipe* count 2 x {after 0 16.2} shift 0.016 orient R0}
+    {master fakeregfile_128x64 pattern *u_wcb* count 2 x {east 2.16} shift 0.016 orient R0}
 }
 set macro_gap 0.54
 
@@ -41,9 +55,35 @@ set macro_straps {
 set macro_connects {{M4 M5} {M5 M6}}
 set bump_pitch {}
 
-# routing
+# routing layers, for estimates from placement on
 set signal_layers M2-M6
 set clock_layers M4-M6
 
 # placement
 set place_density 0.62
+
+# scan, stitched after global placement
+set scan_chains {clk 4}
+set scan_column_width 4.32
+set scan_chain_end_exclude {*sync*.stage1*}
+
+# clock tree, with the SRAM clock pins on the register tree
+set sram_clock_names {rclk wclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_levels 2
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 25
+
+# timing repair
+# Hold keeps 5 ps in hand, since flat timing across the top reads hold inside a
+# partition 4 to 6 ps worse than the partition alone.
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set routing_adjustment 0.25
+
+# finish
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

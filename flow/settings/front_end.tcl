@@ -2,10 +2,19 @@ set sram_masters {fakeregfile_128x64}
 set blocks {}
 
 # floorplan
-set die_size {22.464 79.38}
+# The height holds the two SRAMs stacked on the west edge, and the width follows
+# from the netlist's cell area with every flop at scan-flop size (the floorplan
+# stage stops if it drifts by over 5%), placed at the target less the growth
+# that taps, scan, the clock tree and the SRAM hold buffers bring.
 set core_margin 1.08
 set utilization_target 54
 set utilization_growth 10
+set scan_cell_area 411.4
+set macro_area [expr {2 * 8.36 * 33.6}]
+set die_height 79.38
+set core_needed [expr {$scan_cell_area * 100.0 / ($utilization_target - $utilization_growth) + $macro_area}]
+set core_width [expr {$core_needed / ($die_height - 2 * $core_margin)}]
+set die_size [list [format %.3f [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]] $die_height]
 set keepouts {}
 
 # pins
@@ -40,9 +49,35 @@ set macro_straps {
 set macro_connects {{M4 M5} {M5 M6}}
 set bump_pitch {}
 
-# routing
+# routing layers, for estimates from placement on
 set signal_layers M2-M6
 set clock_layers M4-M6
 
 # placement
 set place_density 0.62
+
+# scan, stitched after global placement
+set scan_chains {clk 4}
+set scan_column_width 4.32
+set scan_chain_end_exclude {*sync*.stage1*}
+
+# clock tree, with the SRAM clock pins on the register tree
+set sram_clock_names {rclk wclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_levels 2
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_max_skew 25
+
+# timing repair
+# Hold keeps 5 ps in hand, since flat timing across the top reads hold inside a
+# partition 4 to 6 ps worse than the partition alone.
+set setup_margin 10
+set hold_margin 5
+
+# routing
+set routing_adjustment 0.25
+
+# finish
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
