@@ -1,5 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $build_dir/7_global_place.odb
+read_db $build_dir/7_stitch.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 
