@@ -1,17 +1,23 @@
 source $::env(FLOW_DIR)/load.tcl
-read_db $build_dir/8_detail_place.odb
+read_db $build_dir/13_finish.odb
 
 # The views are written without port drivers, since the driver on the clock port
 # would be counted into every arc.
 rename set_driving_cell {}
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
-source $platform_dir/setRC.tcl
-
-set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 
 file mkdir $build_dir/abstract
+set corner [lindex $corners 0]
+write_timing_model -library_name ${level}_$corner $build_dir/abstract/$level.$corner.lib
+report_clock_latency > $build_dir/abstract/$level.$corner.latency.rpt
+if {$corner ne "slow"} {
+    return
+}
+
 write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
 
 # The top mirrors copies of a partition about X, which the written abstract does not allow.
@@ -21,4 +27,3 @@ close $channel
 set channel [open $build_dir/abstract/$level.lef w]
 puts -nonewline $channel [string map {"CLASS BLOCK ;" "CLASS BLOCK ;\n  SYMMETRY X Y ;"} $abstract]
 close $channel
-write_timing_model -library_name ${level}_slow $build_dir/abstract/$level.slow.lib

@@ -13,7 +13,7 @@ foreach macro $sram_masters {
 foreach block $blocks {
     read_lef $::env(BUILD_ROOT)/$block/abstract/$block.lef
 }
-read_def $build_dir/8_detail_place.def
+read_def $::env(PICTURE_DEF)
 
 # cells, macros, pins and blockages; the grid would hide the cells
 set options {}

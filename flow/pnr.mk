@@ -10,26 +10,69 @@ PNR_NETLIST_uelzen_bin ?= build/uelzen_bin/synth/synth.v
 pnr_env = LEVEL=$(1) FLOW_DIR=flow BUILD_DIR=build/$(1) BUILD_ROOT=build \
     PLATFORM_DIR=$(PNR_PLATFORM) NETLIST=$(PNR_NETLIST_$(1)) SDC=constraints/$(1).func.sdc
 
-# stage database, script and the database it starts from
+# stage database, script, the database it starts from and the corners it loads
 PNR_STAGES = \
-    1_floorplan:floorplan: \
-    2_pins:pins:1_floorplan \
-    3_macros:macros:2_pins \
-    4_taps:taps:3_macros \
-    5_pdn:pdn:4_taps \
-    6_scan:scan_swap:5_pdn \
-    7_global_place:global_place:6_scan \
-    8_detail_place:detail_place:7_global_place
+    1_floorplan:floorplan:-:slow \
+    2_pins:pins:1_floorplan:slow \
+    3_macros:macros:2_pins:slow \
+    4_taps:taps:3_macros:slow \
+    5_pdn:pdn:4_taps:slow \
+    6_scan:scan_swap:5_pdn:slow \
+    7_global_place:global_place:6_scan:slow \
+    7_stitch:scan_stitch:7_global_place:slow \
+    8_detail_place:detail_place:7_stitch:slow \
+    9_clock_tree:clock_tree:8_detail_place:slow_fast \
+    10_global_route:global_route:9_clock_tree:slow_fast \
+    11_detail_route:detail_route:10_global_route:slow \
+    12_route_eco:route_eco:11_detail_route:slow_fast \
+    13_finish:finish:12_route_eco:slow_fast
 
+# scripts that stages source besides their own
+PNR_SOURCES_7_stitch = flow/scan_trace.tcl
+PNR_SOURCES_9_clock_tree = flow/summary.tcl
+PNR_SOURCES_10_global_route = flow/summary.tcl
+PNR_SOURCES_11_detail_route = flow/summary.tcl
+PNR_SOURCES_12_route_eco = flow/summary.tcl
+PNR_SOURCES_13_finish = flow/summary.tcl flow/scan_trace.tcl
+
+# the last section of the settings that each stage reads
+PNR_SECTION_1_floorplan = floorplan
+PNR_SECTION_2_pins = pins
+PNR_SECTION_3_macros = macros
+PNR_SECTION_4_taps = taps
+PNR_SECTION_5_pdn = taps
+PNR_SECTION_6_scan = taps
+PNR_SECTION_7_global_place = placement
+PNR_SECTION_7_stitch = scan
+PNR_SECTION_8_detail_place = scan
+PNR_SECTION_9_clock_tree = timing repair
+PNR_SECTION_10_global_route = routing
+PNR_SECTION_11_detail_route = routing
+PNR_SECTION_12_route_eco = routing
+PNR_SECTION_13_finish = finish
+
+# Settings stand in the order of the stages, each section under a label that
+# follows a blank line. A stage hashes the settings up to the end of its own
+# section, so a later section's change leaves it alone.
+settings_through = awk -v want='$(1)' 'previous == "" && /^\# / { if (seen) exit; if (index($$0, "\# " want) == 1) seen = 1 } { print; previous = $$0 }' $(2)
+
+# A stage runs again only when the content of its inputs changes: the stamp
+# is rewritten only then, and the database depends on the stamp alone.
+# $(call pnr_stage,LEVEL,STAGE,SCRIPT,FROM,CORNERS)
 define pnr_stage
-build/$(1)/$(2).odb: flow/$(3).tcl flow/load.tcl flow/settings/$(1).tcl \
-        $(if $(4),build/$(1)/$(4).odb,$(PNR_NETLIST_$(1)) constraints/$(1).func.sdc)
+build/$(1)/stamps/$(2).sha: $(if $(4),build/$(1)/$(4).odb,$(PNR_NETLIST_$(1))) FORCE
+	@mkdir -p build/$(1)/stamps
+	@$$(call settings_through,$(PNR_SECTION_$(2)),flow/settings/$(1).tcl) > build/$(1)/stamps/$(2).settings
+	$$(call hash_inputs,flow/$(3).tcl flow/load.tcl build/$(1)/stamps/$(2).settings $(PNR_SOURCES_$(2)) \
+	    $(if $(4),build/$(1)/$(4).odb,$(PNR_NETLIST_$(1)) constraints/$(1).func.sdc),$(LAYOUT_WORDS) $(5))
+
+build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sha
 	@mkdir -p build/$(1)/logs
-	$$(call pnr_env,$(1)) $$(call layout_run,build/$(1)/logs/$(3).log,flow/$(3).tcl)
+	$$(call pnr_env,$(1)) CORNERS="$(subst _, ,$(5))" $$(call layout_run,build/$(1)/logs/$(3).log,flow/$(3).tcl)
 endef
 
 define pnr_level
-$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(word 3,$(subst :, ,$(stage))))))
+$(foreach stage,$(PNR_STAGES),$(eval $(call pnr_stage,$(1),$(word 1,$(subst :, ,$(stage))),$(word 2,$(subst :, ,$(stage))),$(filter-out -,$(word 3,$(subst :, ,$(stage)))),$(lastword $(subst :, ,$(stage))))))
 
 build/$(1)/reports/placed_timing.rpt: flow/report_placed.tcl build/$(1)/8_detail_place.odb
 	$$(call pnr_env,$(1)) $$(call layout_run,build/$(1)/logs/report_placed.log,flow/report_placed.tcl)
@@ -57,19 +100,58 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
-# partition views for the top, written from the placed partitions
-define pnr_abstract
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1).slow.lib &: flow/abstract.tcl build/$(1)/8_detail_place.odb
-	$$(call pnr_env,$(1)) $$(call layout_run,build/$(1)/logs/abstract.log,flow/abstract.tcl)
+# partitions from the routed database to the views the top reads
+define pnr_partition
+build/$(1)/final.def: build/$(1)/13_finish.odb
+	test -f $$@
+
+check-final-$(1): build/$(1)/13_finish.odb
+	$$(call pnr_env,$(1)) DATABASE=$$< STAGE=final \
+	    $$(call layout_run,build/$(1)/logs/check_final.log,tests/floorplan/check_floorplan.tcl)
+
+build/$(1)/klayout.lyt: $(PNR_PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	    --reference-dir build/$(1) --lef-files $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach vt,L R SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	    $(PNR_PLATFORM)/lef/fakeregfile_128x64.lef
+
+# the fakeregfile macros have no layout of their own
+build/$(1)/final.gds: build/$(1)/final.def build/$(1)/klayout.lyt
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) -rd in_def=$$< \
+	    -rd in_files="$(foreach vt,L R SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	    -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	    -rd allow_empty='fakeregfile_.*' -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
+	    || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
+
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1).slow.lib &: flow/abstract.tcl flow/load.tcl build/$(1)/13_finish.odb
+	$$(call pnr_env,$(1)) CORNERS=slow $$(call layout_run,build/$(1)/logs/abstract_slow.log,flow/abstract.tcl)
+
+build/$(1)/abstract/$(1).%.lib: flow/abstract.tcl flow/load.tcl build/$(1)/13_finish.odb
+	$$(call pnr_env,$(1)) CORNERS=$$* $$(call layout_run,build/$(1)/logs/abstract_$$*.log,flow/abstract.tcl)
+
+LAYOUT_FINAL_$(1) = build/$(1)/final.def build/$(1)/final.gds build/$(1)/abstract/$(1).lef \
+    $(foreach corner,slow typical fast,build/$(1)/abstract/$(1).$(corner).lib)
+
+.PHONY: route-$(1) final-$(1) abstract-$(1) check-final-$(1)
+route-$(1): build/$(1)/11_detail_route.odb
+final-$(1): build/$(1)/final.def build/$(1)/final.gds
+abstract-$(1): $$(LAYOUT_FINAL_$(1))
 endef
-$(foreach partition,$(PNR_PARTITIONS),$(eval $(call pnr_abstract,$(partition))))
+$(foreach partition,$(PNR_PARTITIONS),$(eval $(call pnr_partition,$(partition))))
 
 build/uelzen_bin/1_floorplan.odb: $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef)
 
-# pictures of the placed levels
-doc/floorplan/%.png: flow/picture.tcl build/%/8_detail_place.odb
-	$(call pnr_env,$*) PICTURE=build/$*/picture.png $(call picture_run,build/$*/logs/picture.log,flow/picture.tcl)
-	convert build/$*/picture.png -resize '640x640>' -colors 32 -strip $@
+# pictures of the routed partitions and the placed top
+PICTURE_DEF_bin_slice = build/bin_slice/final.def
+PICTURE_DEF_front_end = build/front_end/final.def
+PICTURE_DEF_uelzen_bin = build/uelzen_bin/8_detail_place.def
+define pnr_picture
+doc/floorplan/$(1).png: flow/picture.tcl $(PICTURE_DEF_$(1))
+	$$(call pnr_env,$(1)) PICTURE_DEF=$(PICTURE_DEF_$(1)) PICTURE=build/$(1)/picture.png \
+	    $$(call picture_run,build/$(1)/logs/picture.log,flow/picture.tcl)
+	convert build/$(1)/picture.png -resize '640x640>' -colors 32 -strip $$@
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_picture,$(level))))
 
 .PHONY: place floorplan-pictures
 place: $(foreach level,$(PNR_LEVELS),place-$(level))
