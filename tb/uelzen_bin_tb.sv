@@ -44,6 +44,7 @@ module uelzen_bin_tb;
     logic pclk = 0;
     logic rst_n = 0;
     logic presetn = 0;
+    logic test_mode = 0;
 
     logic         prim_valid;
     logic [63:0]  prim_data;
@@ -120,7 +121,7 @@ module uelzen_bin_tb;
         .apb_pslverr (apb_pslverr),
         .irq         (irq),
         .scan_en     (1'b0),
-        .test_mode   (1'b0),
+        .test_mode   (test_mode),
         .scan_in     (25'd0),
         .scan_out    (scan_out)
     );
@@ -196,6 +197,7 @@ module uelzen_bin_tb;
     bit core_reset_seen = 0;
     bit apb_reset_seen = 0;
     int core_reset_edges = 0;
+    int core_quiet_edge = 0;
     int core_run_edges = 0;
     int core_reset_pclk_edges = 0;
     int apb_reset_edges = 0;
@@ -216,6 +218,11 @@ module uelzen_bin_tb;
         end
         if (core_reset_edges > CORE_RESET_GRACE)
             core_reset_seen = 1;
+        if (core_reset_edges == 1)
+            core_quiet_edge = 0;
+        if (!rst_n && core_quiet_edge == 0 && prim_ready === 1'b0 && axi_awvalid === 1'b0 && axi_wvalid === 1'b0
+            && axi_bready === 1'b0)
+            core_quiet_edge = core_reset_edges;
         settled = core_reset_seen && (rst_n || core_reset_edges > CORE_RESET_GRACE);
 
         if (settled && $isunknown({prim_ready, axi_awvalid, axi_wvalid, axi_bready}))
@@ -1165,6 +1172,10 @@ module uelzen_bin_tb;
             fail("STATUS.core_reset not seen in core reset");
         if (state != STATE_IDLE)
             fail($sformatf("STATUS.state %0d in core reset, expected the reset value", state));
+        note($sformatf("ports quiet on clk edge %0d after rst_n fell", core_quiet_edge));
+        reg_expect(REG_RECORDS, 0, "RECORDS in core reset");
+        reg_expect(REG_BURSTS, 0, "BURSTS in core reset");
+        reg_expect(REG_DROPPED, 0, "DROPPED in core reset");
         reg_write(REG_CMD, 1, 1);
         reg_write(REG_CMD, 2, 1);
         check_addresses(list_address, table_address);
@@ -1205,6 +1216,36 @@ module uelzen_bin_tb;
 
         random_boxes(120, 32'hc200_0000, 5, next);
         run_frame(next, next);
+        test_mode_frame();
+    endtask
+
+    // in test_mode the pins drive the internal resets without synchronizers
+    task automatic test_mode_frame();
+        rst_n = 0;
+        presetn = 0;
+        link_open = 0;
+        traffic_expected = 0;
+        repeat (4) @(posedge pclk);
+        test_mode = 1;
+        repeat (2) @(posedge pclk);
+        #1.3 presetn = 1;
+        #0.4 rst_n = 1;
+        @(posedge pclk);
+        check_status(STATE_IDLE, 0, 0);
+        program_addresses(40'h06_0000_0000, 40'h06_1000_0000);
+        run_case("window_aligned");
+
+        rst_n = 0;
+        presetn = 0;
+        link_open = 0;
+        traffic_expected = 0;
+        repeat (4) @(posedge pclk);
+        test_mode = 0;
+        repeat (2) @(posedge pclk);
+        #1.3 presetn = 1;
+        #0.4 rst_n = 1;
+        wait_core_ready();
+        check_addresses(40'h0, 40'h0);
     endtask
 
     // four clk cycles of core reset between two pclk edges, in the setup cycle of a CMD write
