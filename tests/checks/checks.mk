@@ -208,3 +208,12 @@ $(foreach corner,slow fast,$(eval $(call flat_timing_rules,$(corner))))
 
 check-flat-timing: check-flat-timing-slow check-flat-timing-fast
 .PHONY: check-flat-timing
+
+# every check on the final layouts, and every check against its broken input
+checks: check-reset-unknown check-ir-sum check-flat-timing \
+	$(foreach level,$(LEVELS),check-scan-$(level) check-floorplan-final-$(level))
+
+check-faults: check-reset-unknown-fault check-ir-sum-fault check-scan-fault \
+	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
+
+.PHONY: checks check-faults

@@ -307,10 +307,10 @@ proc source_of {net} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set master [[$driver getInst] getMaster]
-        if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+        if {![regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
             return [list $driver $inversions]
         }
-        if {[string match INV* [$master getName]]} {
+        if {[regexp {^(INV|CKINV)} [$master getName]]} {
             incr inversions
         }
         set net [[[$driver getInst] findITerm A] getNet]
