@@ -6,12 +6,15 @@ CHECKS := $(BUILD)/checks
 # that a check never starts a layout stage. A missing one fails the check.
 require_layout = test -f $1 || { echo "FAIL $2: $1 is missing"; exit 1; }
 
-# kit cell models, read from the slow Liberty of every Vt
+# kit cell models, read from the slow Liberty of every Vt, clock gates aside
 KIT_CELL_LIBERTY = $(wildcard $(foreach vt,LVT RVT SLVT,$(KIT_LIB)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
-$(CHECKS)/cells/cells.v: $(KIT_CELL_LIBERTY)
+$(CHECKS)/cells/cells.v: $(KIT_CELL_LIBERTY) tests/checks/clock_gates.tcl
 	@mkdir -p $(@D)
-	yosys -q -l $(@D)/yosys.log -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	yosys -q -l $(@D)/yosys.log -p "$(foreach lib,$(KIT_CELL_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new"
+	tclsh tests/checks/clock_gates.tcl $@.gates $(KIT_CELL_LIBERTY)
+	cat $@.gates >> $@.new
+	rm $@.gates
 	mv $@.new $@
 
 # control outputs after reset, four states
@@ -20,12 +23,12 @@ define reset_unknown_run
 rm -rf $1
 	mkdir -p $1
 	printf '%s\n' -v $(CHECKS)/cells/cells.v tb/sram_probe_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v \
-	    tests/checks/ICGx1_ASAP7_75t_L.sv $2 tests/checks/reset_unknown_tb.sv > $1/files.f
+	    $2 tests/checks/reset_unknown_tb.sv > $1/files.f
 	status=0; $(call four_state_sim,$1/files.f,reset_unknown_tb,$1/sim.log) || status=$$?; echo $$status > $1/status
 	grep -E 'PASS|FAIL|rror' $1/sim.log | head -n 12 || true
 endef
 
-RESET_UNKNOWN_INPUTS = $(CHECKS)/cells/cells.v $(RTL_uelzen_bin) tests/checks/reset_unknown_tb.sv tests/checks/ICGx1_ASAP7_75t_L.sv
+RESET_UNKNOWN_INPUTS = $(CHECKS)/cells/cells.v $(RTL_uelzen_bin) tests/checks/reset_unknown_tb.sv
 
 check-reset-unknown: $(RESET_UNKNOWN_INPUTS)
 	$(call reset_unknown_run,$(CHECKS)/reset_unknown,$(RTL_uelzen_bin))
@@ -104,8 +107,7 @@ $(foreach level,$(LEVELS),$(eval $(call final_floorplan_rules,$(level))))
 SCAN_DATABASE_bin_slice ?= $(BUILD)/bin_slice/final.def
 SCAN_DATABASE_front_end ?= $(BUILD)/front_end/final.def
 SCAN_DATABASE_uelzen_bin ?= $(BUILD)/uelzen_bin/final.def
-SCAN_MODELS = -v $(CHECKS)/cells/cells.v tb/sram_probe_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v \
-	tests/checks/ICGx1_ASAP7_75t_L.sv
+SCAN_MODELS = -v $(CHECKS)/cells/cells.v tb/sram_probe_pkg.sv tb/models/fakeregfile_128x64.v tb/models/fakeregfile_64x64.v
 
 # The top runs flat with both partitions' netlists, so its 25 chains include
 # the partitions' 20.
