@@ -43,6 +43,12 @@ domain's reset is stretched until the other domain has sampled it (see
 Every flop has a synchronous reset or none. In ``test_mode`` the reset
 synchronizers are bypassed and the pins drive the internal resets directly.
 
+A reset acts at the ports once it has passed its synchronizer and, for the
+core, the register pipeline to the partitions. From the eighth ``clk`` edge
+after ``rst_n`` falls, ``prim_ready``, ``axi_awvalid`` and ``axi_wvalid`` are
+low. From the fourth ``pclk`` edge after ``presetn`` falls, ``apb_pready`` and
+``irq`` are low. They stay low until the reset has ended.
+
 Top level ports (``uelzen_bin``)
 --------------------------------
 
@@ -363,7 +369,7 @@ Latency
 
 In pass two without contention, an ID is written into its write-combining
 SRAM on the ninth ``clk`` edge after the edge that accepts its record (at most
-12). The bound holds while each write-combining half sees at most one miss in
+12, measured 9 by the testbench's ``latency`` run). The bound holds while each write-combining half sees at most one miss in
 8 cycles.
 
 .. list-table:: Latency by level
