@@ -741,3 +741,13 @@ record with ``last``, while the input register can take a record.
 
 The list port is used only while the slice is idle and no pass is running.
 A count reaches at most 2^32 - 1, and it is not checked for wrap.
+``list_count`` holds its last value between reads. A read and a write of the
+same tile sampled on the same edge return an undefined count, because the
+bank SRAM returns X for a read that meets a write to its word. The top never
+issues them together.
+
+``evict_ready`` is the one partition input that is not sampled into a
+register first, because a beat moves on the edge where valid and ready are
+both high. Inside the slice it reaches only the handshake flops and the
+output register's clock-gate enable. ``ctl_clear`` and ``ctl_flush`` are
+defined only while the slice is idle.
