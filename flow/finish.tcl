@@ -22,6 +22,7 @@ write_verilog -remove_cells {TAPCELL* FILLER*} $build_dir/final.v
 # final figures on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+read_spef $build_dir/final.spef
 file mkdir $build_dir/reports
 set report $build_dir/reports/final.rpt
 write_summary $report final

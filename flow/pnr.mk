@@ -117,16 +117,16 @@ build/$(1)/klayout.lyt: $(PNR_PLATFORM)/KLayout/asap7.lyt
 
 # the fakeregfile macros have no layout of their own
 build/$(1)/final.gds: build/$(1)/final.def build/$(1)/klayout.lyt
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) -rd in_def=$$< \
+	GDS_ALLOW_EMPTY='fakeregfile_.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=$(1) -rd in_def=$$< \
 	    -rd in_files="$(foreach vt,L R SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	    -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
-	    -rd allow_empty='fakeregfile_.*' -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
+	    -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
 	    || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
 
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1).slow.lib &: flow/abstract.tcl flow/load.tcl build/$(1)/13_finish.odb
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1).slow.lib &: flow/abstract.tcl flow/load.tcl build/$(1)/final.def
 	$$(call pnr_env,$(1)) CORNERS=slow $$(call layout_run,build/$(1)/logs/abstract_slow.log,flow/abstract.tcl)
 
-build/$(1)/abstract/$(1).%.lib: flow/abstract.tcl flow/load.tcl build/$(1)/13_finish.odb
+build/$(1)/abstract/$(1).%.lib: flow/abstract.tcl flow/load.tcl build/$(1)/final.def
 	$$(call pnr_env,$(1)) CORNERS=$$* $$(call layout_run,build/$(1)/logs/abstract_$$*.log,flow/abstract.tcl)
 
 LAYOUT_FINAL_$(1) = build/$(1)/final.def build/$(1)/final.gds build/$(1)/abstract/$(1).lef \

@@ -8,8 +8,11 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Hold read on extracted wires differs from the global-route estimate by up to
-# 40 ps at the ports, so the last repair runs on the routed design.
+# 55 ps at the scan inputs, so the last repair runs on the routed design. Repair
+# reads parasitics from SPEF alone, so the extraction goes through a file.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route_eco.spef
+read_spef $build_dir/route_eco.spef
 file mkdir $build_dir/reports
 write_summary $build_dir/reports/route_eco_before.rpt route_eco
 
@@ -23,6 +26,8 @@ detailed_route -output_drc $build_dir/reports/route_eco_drc.rpt \
     -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/route_eco.spef
+read_spef $build_dir/route_eco.spef
 write_summary $build_dir/reports/route_eco.rpt route_eco
 
 write_db $build_dir/12_route_eco.odb
