@@ -36,9 +36,21 @@ foreach macro $sram_masters {
 }
 
 # one netlist from every level, kept in its hierarchy
-foreach netlist $::env(NETLISTS) {
-    read_verilog $netlist
+# read_spef -path finds no instance whose name holds brackets, so the slice
+# copies are renamed in a copy of the top netlist.
+set channel [open $::env(NETLIST_uelzen_bin)]
+set top_netlist [read $channel]
+close $channel
+set renamed [regsub -all {\\g_slice\[(\d)\]\.u_slice } $top_netlist {g_slice_\1_u_slice }]
+if {$renamed eq $top_netlist} {
+    error "no slice copy g_slice\[N\].u_slice in $::env(NETLIST_uelzen_bin)"
 }
+set channel [open $::env(WORK)/uelzen_bin.v w]
+puts -nonewline $channel $renamed
+close $channel
+read_verilog $::env(WORK)/uelzen_bin.v
+read_verilog $::env(NETLIST_front_end)
+read_verilog $::env(NETLIST_bin_slice)
 link_design -hier uelzen_bin
 
 set ::clock_tree_built 1
@@ -48,7 +60,7 @@ set_propagated_clock [all_clocks]
 # parasitics of each level, a partition's at every copy
 set copies [dict create u_front_end front_end]
 foreach index {0 1 2 3} {
-    dict set copies "g_slice\[$index\].u_slice" bin_slice
+    dict set copies g_slice_${index}_u_slice bin_slice
 }
 read_spef $::env(SPEF_uelzen_bin)
 dict for {copy partition} $copies {
@@ -158,7 +170,7 @@ dict for {copy partition} $copies {
     set budgets [port_budgets signoff/$partition.toml]
     set values [dict get $arrivals $copy]
     set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
-    foreach pin [get_pins [string map {[ \\[ ] \\]} $copy]/*] {
+    foreach pin [get_pins $copy/*] {
         set port [lindex [split [get_full_name $pin] /] end]
         if {$port in {clk}} continue
         set direction [get_property $pin direction]
