@@ -215,7 +215,21 @@ check-flat-timing: check-flat-timing-slow check-flat-timing-fast
 checks: check-reset-unknown check-ir-sum check-flat-timing \
 	$(foreach level,$(LEVELS),check-scan-$(level) check-floorplan-final-$(level))
 
-check-faults: check-reset-unknown-fault check-ir-sum-fault check-scan-fault \
+check-faults: check-reset-unknown-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
 	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
 
 .PHONY: checks check-faults
+
+# slice 3 slowed down must fail the skew and its own port budgets
+check-flat-timing-fault: PNR_CPUS = $(CHECK_CORES)
+check-flat-timing-fault: PNR_THREADS = $(CHECK_THREADS)
+check-flat-timing-fault:
+	mkdir -p $(CHECKS)/flat_timing
+	cat $(FLAT_SDC) tests/checks/break_flat_timing.sdc > $(CHECKS)/flat_timing/broken.sdc
+	$(call flat_timing,slow,$(CHECKS)/flat_timing/broken.log,$(CHECKS)/flat_timing/broken.sdc)
+	grep -q '^FAIL clock_skew ' $(CHECKS)/flat_timing/broken.log
+	grep -q '^FAIL port_budgets .*g_slice_3_u_slice/' $(CHECKS)/flat_timing/broken.log
+	! grep -q '^PASS flat_timing' $(CHECKS)/flat_timing/broken.log
+	@echo "flat timing caught the slow slice in its skew and port budgets"
+
+.PHONY: check-flat-timing-fault
