@@ -211,15 +211,6 @@ $(foreach corner,slow fast,$(eval $(call flat_timing_rules,$(corner))))
 check-flat-timing: check-flat-timing-slow check-flat-timing-fast
 .PHONY: check-flat-timing
 
-# every check on the final layouts, and every check against its broken input
-checks: check-reset-unknown check-ir-sum check-flat-timing \
-	$(foreach level,$(LEVELS),check-scan-$(level) check-floorplan-final-$(level))
-
-check-faults: check-reset-unknown-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
-	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
-
-.PHONY: checks check-faults
-
 # slice 3 slowed down must fail the skew and its own port budgets
 check-flat-timing-fault: PNR_CPUS = $(CHECK_CORES)
 check-flat-timing-fault: PNR_THREADS = $(CHECK_THREADS)
@@ -233,3 +224,12 @@ check-flat-timing-fault:
 	@echo "flat timing caught the slow slice in its skew and port budgets"
 
 .PHONY: check-flat-timing-fault
+
+# every check on the final layouts, and every check against its broken input
+checks: check-reset-unknown check-ir-sum check-flat-timing \
+	$(foreach level,$(LEVELS),check-scan-$(level) check-floorplan-final-$(level))
+
+check-faults: check-reset-unknown-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
+	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
+
+.PHONY: checks check-faults
