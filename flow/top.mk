@@ -19,12 +19,11 @@ $(TOP)/klayout.lyt: $(PNR_PLATFORM)/KLayout/asap7.lyt $(TOP_LEF)
 	    --reference-dir $(TOP) --lef-files $(TOP_LEF)
 
 # The fakeregfile macros inside the partitions have no layout of their own.
-$(TOP)/final.gds: $(TOP)/final.def $(TOP)/klayout.lyt $(TOP_PARTITION_GDS)
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=uelzen_bin -rd in_def=$< \
-	    -rd in_files="$(foreach vt,L R SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_PARTITION_GDS)" \
-	    -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt -rd layer_map= \
-	    -rd allow_empty='fakeregfile_.*' -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/gds.log 2>&1 \
-	    || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
+$(TOP)/final.gds: flow/top/merge_gds.py $(TOP)/final.def $(TOP)/klayout.lyt $(TOP_PARTITION_GDS)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=uelzen_bin -rd in_def=$(TOP)/final.def \
+	    -rd tech_file=$(TOP)/klayout.lyt -rd allow_empty='fakeregfile_.*' -rd out_file=$@ \
+	    -rd gds_files="$(foreach vt,L R SL,$(PNR_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(TOP_PARTITION_GDS)" \
+	    -r flow/top/merge_gds.py > $(TOP)/logs/gds.log 2>&1 || { tail -n 20 $(TOP)/logs/gds.log; exit 1; }
 
 LAYOUT_FINAL_uelzen_bin = $(TOP)/final.def $(TOP)/final.gds
 

@@ -19,12 +19,14 @@ name = "bin_slice"
 lef = "build/bin_slice/abstract/bin_slice.lef"
 gds = "build/bin_slice/final.gds"
 lib = { slow = "build/bin_slice/abstract/bin_slice.slow.lib", typical = "build/bin_slice/abstract/bin_slice.typical.lib", fast = "build/bin_slice/abstract/bin_slice.fast.lib" }
+report = "build/signoff/bin_slice/report.json"
 
 [[macro]]
 name = "front_end"
 lef = "build/front_end/abstract/front_end.lef"
 gds = "build/front_end/final.gds"
 lib = { slow = "build/front_end/abstract/front_end.slow.lib", typical = "build/front_end/abstract/front_end.typical.lib", fast = "build/front_end/abstract/front_end.fast.lib" }
+report = "build/signoff/front_end/report.json"
 
 [[macro]]
 name = "fakeregfile_128x64"
