@@ -2,19 +2,21 @@ set sram_masters {fakeregfile_128x64}
 set blocks {}
 
 # floorplan
-# The height holds the two SRAMs stacked on the west edge, and the width follows
-# from the netlist's cell area with every flop at scan-flop size (the floorplan
-# stage stops if it drifts by over 5%), placed at the target less the growth
-# that taps, scan, the clock tree and the SRAM hold buffers bring.
+# The outline follows from the netlist's cell area with every flop at scan-flop
+# size (the floorplan stage stops if it drifts by over 5%), placed at the target
+# less the growth that taps, scan, the clock tree and the SRAM hold buffers
+# bring. The width comes from a height that holds the two SRAMs stacked on the
+# west edge, and the height is then fitted to the area row by row.
 set core_margin 1.08
 set utilization_target 54
-set utilization_growth 10
+set utilization_growth 8.5
 set scan_cell_area 411.4
 set macro_area [expr {2 * 8.36 * 33.6}]
-set die_height 79.38
+set nominal_height 79.38
 set core_needed [expr {$scan_cell_area * 100.0 / ($utilization_target - $utilization_growth) + $macro_area}]
-set core_width [expr {$core_needed / ($die_height - 2 * $core_margin)}]
-set die_size [list [format %.3f [expr {ceil(($core_width + 2 * $core_margin) / 0.432) * 0.432}]] $die_height]
+set die_width [expr {ceil(($core_needed / ($nominal_height - 2 * $core_margin) + 2 * $core_margin) / 0.432) * 0.432}]
+set core_height [expr {ceil($core_needed / ($die_width - 2 * $core_margin) / 0.27) * 0.27}]
+set die_size [list [format %.3f $die_width] [format %.3f [expr {$core_height + 2 * $core_margin}]]]
 set keepouts {}
 
 # pins
