@@ -189,8 +189,8 @@ module axi_write_memory (
             held_strobe = wstrb;
             held_last = wlast;
 
-            awready <= random_percent(awready_percent);
-            wready <= !holding_wready && random_percent(wready_percent);
+            awready <= !hold_ready && random_percent(awready_percent);
+            wready <= !hold_ready && !holding_wready && random_percent(wready_percent);
             if (!bvalid || bready) begin
                 if (response_due.size() > 0 && response_due[0] <= cycle) begin
                     bvalid <= 1;

@@ -331,6 +331,7 @@ package bench_pkg;
     int unsigned error_response_percent = 0;
     bit hold_wready_in_burst = 0;
     bit holding_wready = 0;
+    bit hold_ready = 0;
 
     // record source and its log
     bit [63:0] source_queue [$];

@@ -1221,6 +1221,8 @@ module uelzen_bin_tb;
 
     // in test_mode the pins drive the internal resets without synchronizers
     task automatic test_mode_frame();
+        bit [63:0] records[$];
+
         rst_n = 0;
         presetn = 0;
         link_open = 0;
@@ -1235,13 +1237,46 @@ module uelzen_bin_tb;
         program_addresses(40'h06_0000_0000, 40'h06_1000_0000);
         run_case("window_aligned");
 
+        // an APB reset pulse acts on the first pclk edge and ends with the pin
+        reg_write(REG_IRQ_EN, 1);
+        repeat (4) @(posedge pclk);
+        if (irq !== 1'b1)
+            fail("irq low in DONE2 with IRQ_EN set in test_mode");
+        @(posedge pclk);
+        #1.1 presetn = 0;
+        @(posedge pclk);
+        #0.1;
+        if (irq !== 1'b0 || apb_pready !== 1'b0)
+            fail($sformatf("irq %b pready %b one pclk edge into an APB reset in test_mode", irq, apb_pready));
+        @(posedge pclk);
+        #1.7 presetn = 1;
+        reg_expect(REG_IRQ_EN, 0, "IRQ_EN in the first cycle after an APB reset in test_mode");
+        check_addresses(40'h0, 40'h0);
+        check_status(STATE_DONE2, 0, 0);
+
+        // leaving test_mode with both pins high resets neither domain
+        program_addresses(40'h06_2000_0000, 40'h06_3000_0000);
+        reg_write(REG_IRQ_EN, 1);
+        repeat (20) @(posedge pclk);
+        #0.7 test_mode = 0;
+        for (int k = 0; k < 40; k++) begin
+            @(posedge pclk);
+            if (irq !== 1'b1) begin
+                fail($sformatf("irq fell %0d pclk cycles after test_mode fell with both resets high", k));
+                break;
+            end
+        end
+        check_addresses(40'h06_2000_0000, 40'h06_3000_0000);
+        reg_expect(REG_IRQ_EN, 1, "IRQ_EN after leaving test_mode");
+        check_status(STATE_DONE2, 0, 0);
+        random_boxes(150, 32'h6600_0000, 5, records);
+        run_frame(records, records);
+
         rst_n = 0;
         presetn = 0;
         link_open = 0;
         traffic_expected = 0;
-        repeat (4) @(posedge pclk);
-        test_mode = 0;
-        repeat (2) @(posedge pclk);
+        repeat (6) @(posedge pclk);
         #1.3 presetn = 1;
         #0.4 rst_n = 1;
         wait_core_ready();
@@ -1532,6 +1567,46 @@ module uelzen_bin_tb;
                 worst = own;
         end
         $display("FIGURE many_lines_latency_cycles %0d", worst);
+
+        // last IDs wait for a free line while the write channels are held
+        records.delete();
+        id = 32'h7800_0000;
+        for (int round = 0; round < 12; round++)
+            for (int k = 0; k < LINES_PER_HALF + 6; k++)
+                records.push_back(make_record(id + records.size(), 4 * (k % 16) + 1, 4 * (k % 16) + 1,
+                                              2 * (k / 16) + 1, 2 * (k / 16) + 1));
+        finish_stream(records);
+        run_pass(1, records);
+        stall_at_last(records, 400);
+    endtask
+
+    task automatic stall_at_last(bit [63:0] records[$], int cycles);
+        bit accepted;
+        int state;
+        bit overflow;
+        bit axi_error;
+        bit core_reset;
+        int waited;
+        begin_pass(2, records, accepted);
+        waited = 0;
+        while (accept_record.size() < records.size() - 1 && waited < 40000) begin
+            @(posedge clk);
+            waited++;
+        end
+        hold_ready = 1;
+        waited = 0;
+        while (accept_record.size() < records.size() && waited < cycles) begin
+            @(posedge clk);
+            waited++;
+        end
+        if (accept_record.size() < records.size())
+            note($sformatf("last record still waits after %0d cycles of held write channels", cycles));
+        repeat (cycles) @(posedge clk);
+        read_status(state, overflow, axi_error, core_reset);
+        if (state != STATE_PASS2 && state != STATE_FLUSH)
+            fail($sformatf("state %0d with the write channels held at the end of pass two", state));
+        hold_ready = 0;
+        end_pass(2, records);
     endtask
 
     // random boxes and settings from the seed
