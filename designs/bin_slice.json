@@ -45,6 +45,7 @@
       "+test=same_tile",
       "+test=many_lines",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=cases"
     ]
   },
