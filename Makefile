@@ -67,10 +67,11 @@ SIGNOFF_JOBS ?= 2
 signoff_run = taskset -c $(SIGNOFF_CORES) signoff run -j $(SIGNOFF_JOBS) signoff/$1.toml
 
 include tools/tools.mk
+include tools/sim.mk
 -include flow/pnr.mk
 -include tests/checks/checks.mk
 
-.PHONY: all synth eqcheck early validate bench ci check-flow clean-synth signoff FORCE
+.PHONY: all synth eqcheck early validate model bench ci check-flow clean-synth signoff FORCE
 FORCE:
 
 LAYOUT_GOALS ?= place
@@ -183,7 +184,7 @@ $(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
 
 early: $(addprefix early-,$(LEVELS))
 
-# design checks and the testbench on the RTL
+# design checks, and the testbench with its coverage and mutants on the RTL
 define design_rules
 design-$1:
 	$$(call signoff_run,$1) --only lock,design --out $(BUILD)/signoff-$1-design
@@ -195,10 +196,15 @@ $(BUILD)/signoff-uelzen_bin-bench.sha: FORCE
 	$(call hash_inputs,$(RTL_uelzen_bin) $(BENCH_FILES) designs/uelzen_bin.json signoff/uelzen_bin.toml signoff/uelzen_bin.limits.toml signoff/pending,)
 
 $(BUILD)/signoff-uelzen_bin-bench/done: $(BUILD)/signoff-uelzen_bin-bench.sha
-	$(call signoff_run,uelzen_bin) --only lock,design,bench --out $(BUILD)/signoff-uelzen_bin-bench
+	$(call signoff_run,uelzen_bin) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-uelzen_bin-bench
 	touch $@
 
 bench: $(BUILD)/signoff-uelzen_bin-bench/done
+
+# the reference model against the committed cases
+model:
+	python3 model/make_cases.py --check
+	python3 -m unittest discover -s tests/model
 
 # whole sign-off, partitions before the top, outside CI
 # The layout names each level's final views in LAYOUT_FINAL_<level>.
@@ -228,14 +234,20 @@ validate:
 CI_PLACE ?= place-bin_slice
 CI_PLACED_DEF ?= $(BUILD)/bin_slice/8_detail_place.def
 CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
-CI_STEPS = validate bench synth-bin_slice $(CI_PLACE) eqcheck-bin_slice-placed \
-	synth-front_end synth-uelzen_bin early $(CI_FLOORPLAN_CHECK)
+CI_FLOORPLAN_FAULT ?= check-floorplan-fault-bin_slice
+CI_STEPS = validate model bench synth-bin_slice $(CI_PLACE) eqcheck-bin_slice-placed \
+	synth-front_end synth-uelzen_bin early $(CI_FLOORPLAN_CHECK) $(CI_FLOORPLAN_FAULT)
 
 ci:
-	@failed=""; \
+	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
-		$(MAKE) --no-print-directory $$step EARLY_DATABASE_bin_slice=$(CI_PLACED_DEF) || failed="$$failed $$step"; \
+		if $(MAKE) --no-print-directory $$step EARLY_DATABASE_bin_slice=$(CI_PLACED_DEF); then \
+			passed=$$((passed + 1)); \
+		else \
+			failed="$$failed $$step"; \
+		fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi; \
-	echo "every step passed"
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; fi; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
