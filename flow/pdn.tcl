@@ -32,8 +32,10 @@ foreach strap $grid_straps {
 connect_layers core $grid_connects
 
 # macros
-# The macro grid takes no halo, so that the core straps reach the rails beside each macro.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells [concat $sram_masters $blocks] -halo 0
+# The macro grid takes no halo unless the level sets one, so that the core
+# straps reach the rails beside each macro.
+set halo [expr {[info exists macro_grid_halo] ? $macro_grid_halo : 0}]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells [concat $sram_masters $blocks] -halo $halo
 foreach strap $macro_straps {
     add_pdn_stripe -grid macros -layer [dict get $strap layer] -width [dict get $strap width] \
         -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
