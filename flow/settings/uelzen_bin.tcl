@@ -78,6 +78,9 @@ set grid_straps {
     {layer M9 width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
+# Core straps stop 1 um short of the partitions, since a strap that ends at a
+# partition's edge leaves no room to reach the pins beside it.
+set macro_grid_halo 1.0
 set macro_straps {}
 set macro_connects {{M6 M7 0.078}}
 set bump_pitch 40.0
