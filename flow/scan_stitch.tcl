@@ -146,6 +146,10 @@ dict for {index order} $chain_orders {
 }
 global_connect
 
+# An input port meets a buffer before any logic. The scan inputs are buffered
+# too, now that they carry their chains.
+buffer_ports -inputs
+
 # long scan wires and the enable tree
 estimate_parasitics -placement
 repair_design
