@@ -13,6 +13,9 @@ lassign [partition_outline bin_slice] slice_width slice_height
 
 # floorplan, west to east: front end, west channel, slices 0 and 2, arm, slices 1 and 3, east channel
 set core_margin 1.08
+# The front end's link pins face the die's west edge, so it stands 2.16 um in
+# from the core to leave the link's wires room to reach them.
+set front_end_space 2.16
 set west_channel 12.0
 set west_band 11.8
 # The keep-out takes 30 um of the arm's width level with the north slices' east
@@ -25,7 +28,7 @@ set east_column_height [expr {2 * $slice_height + $write_master_height}]
 
 # The die is 5:4. Where the east column needs more height than the columns' width
 # gives, the arm takes the extra width rather than a plain channel.
-set die_width [expr {$core_margin + $front_end_width + $west_channel + 2 * $slice_width + $arm_width + $east_channel}]
+set die_width [expr {$core_margin + $front_end_space + $front_end_width + $west_channel + 2 * $slice_width + $arm_width + $east_channel}]
 set least_height [expr {$east_column_height + 2 * $core_margin + 1.0}]
 if {$die_width * 4.0 / 5.0 < $least_height} {
     set arm_width [expr {$arm_width + $least_height * 5.0 / 4.0 - $die_width}]
@@ -38,7 +41,7 @@ set die_size [list $die_width $die_height]
 set utilization_target {}
 set utilization_growth {}
 
-set arm_left [expr {$core_margin + $front_end_width + $west_channel + $slice_width}]
+set arm_left [expr {$core_margin + $front_end_space + $front_end_width + $west_channel + $slice_width}]
 set arm_right [expr {$die_width - $east_channel - $slice_width}]
 set arm_center [expr {($arm_left + $arm_right) / 2.0}]
 set keepout_size 30.0
@@ -61,7 +64,7 @@ set pin_groups [list \
 # partitions
 set macro_halo {1.08 1.08}
 set macro_columns [list \
-    {master front_end x west from center orient R0} \
+    [list master front_end x west shift $front_end_space from center orient R0] \
     [list master bin_slice index {0 2} x [list after 0 $west_channel] from center gap $west_band orient {R0 MX}] \
     [list master bin_slice index {1 3} x [list east [expr {$east_channel - $core_margin}]] from center gap $write_master_height orient {R0 MX}]]
 set macro_gap 0
