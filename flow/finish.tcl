@@ -12,7 +12,7 @@ global_connect
 check_placement
 
 set block [ord::get_db_block]
-set chains [write_scan_record $block $build_dir/scan_chains.tsv]
+set chains [write_scan_record $block $build_dir/scan_chains.tsv [expr {[info exists scan_first_chain] ? $scan_first_chain : 0}]]
 puts "finish: $chains scan chains recorded"
 
 write_db $build_dir/13_finish.odb
