@@ -5,7 +5,7 @@ TOP := build/uelzen_bin
 $(TOP)/reports/channels.rpt: flow/top/channels.tcl flow/settings/uelzen_bin.tcl $(TOP)/10_global_route.odb
 	$(call pnr_env,uelzen_bin) $(call layout_run,$(TOP)/logs/channels.log,flow/top/channels.tcl)
 
-$(TOP)/final.def: $(TOP)/12_finish.odb
+$(TOP)/final.def: $(TOP)/13_finish.odb
 	test -f $@
 
 # GDS: kit cells and each partition's own final GDS merged under the top

@@ -118,4 +118,4 @@ set clock_layers M4-M7
 set routing_adjustment 0.2
 
 # finish
-set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
