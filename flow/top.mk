@@ -31,3 +31,11 @@ LAYOUT_FINAL_uelzen_bin = $(TOP)/final.def $(TOP)/final.gds
 channels-uelzen_bin: $(TOP)/reports/channels.rpt
 route-uelzen_bin: $(TOP)/11_detail_route.odb
 final-uelzen_bin: $(TOP)/final.def $(TOP)/final.gds
+
+# clock arrival at the top's registers and, through each partition's own
+# tree, at the partitions' registers
+$(TOP)/reports/clock_levels.rpt: flow/top/clock_levels.tcl $(TOP)/13_finish.odb
+	$(call pnr_env,uelzen_bin) CORNERS="slow fast" $(call layout_run,$(TOP)/logs/clock_levels.log,flow/top/clock_levels.tcl)
+
+clock-levels-uelzen_bin: $(TOP)/reports/clock_levels.rpt
+.PHONY: clock-levels-uelzen_bin
