@@ -64,9 +64,12 @@ if {$::env(LEVEL) eq "uelzen_bin"} {
     $buffer setPlacementStatus PLACED
 
     foreach net [$block getNets] {
-        if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] > 1} {
+        if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 1} {
             break
         }
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
