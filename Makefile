@@ -52,7 +52,7 @@ rtl_files = $(sort $(wildcard $(addsuffix /*.v,$1) $(addsuffix /*.sv,$1)))
 RTL_bin_slice = $(call rtl_files,rtl/common rtl/bin_slice)
 RTL_front_end = $(call rtl_files,rtl/common rtl/front_end)
 RTL_uelzen_bin = $(call rtl_files,rtl/common rtl/bin_slice rtl/front_end rtl/top)
-BENCH_FILES = $(wildcard tb/*.sv tb/*.v tb/models/*.v tests/cases/*)
+BENCH_FILES = $(wildcard tb/*.sv tb/*.v tb/models/*.v tests/cases/*.hex)
 
 # the top is built around its hardened partitions
 BLACKBOXES_bin_slice :=
