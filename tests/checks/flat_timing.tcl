@@ -37,18 +37,20 @@ foreach macro $sram_masters {
 
 # one netlist from every level, kept in its hierarchy
 # read_spef -path finds no instance whose name holds brackets, so the slice
-# copies are renamed in a copy of the top netlist.
-set channel [open $::env(NETLIST_uelzen_bin)]
-set top_netlist [read $channel]
-close $channel
-set renamed [regsub -all {\\g_slice\[(\d)\]\.u_slice } $top_netlist {g_slice_\1_u_slice }]
-if {$renamed eq $top_netlist} {
-    error "no slice copy g_slice\[N\].u_slice in $::env(NETLIST_uelzen_bin)"
+# copies are renamed in copies of the top's netlist and parasitics.
+proc renamed_copy {file pattern replacement copy} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {[regsub -all -line $pattern $text $replacement text] != 4} {
+        error "$file does not name the four slice copies as g_slice\[N\].u_slice"
+    }
+    set channel [open $copy w]
+    puts -nonewline $channel $text
+    close $channel
+    return $copy
 }
-set channel [open $::env(WORK)/uelzen_bin.v w]
-puts -nonewline $channel $renamed
-close $channel
-read_verilog $::env(WORK)/uelzen_bin.v
+read_verilog [renamed_copy $::env(NETLIST_uelzen_bin) {\\g_slice\[(\d)\]\.u_slice } {g_slice_\1_u_slice } $::env(WORK)/uelzen_bin.v]
 read_verilog $::env(NETLIST_front_end)
 read_verilog $::env(NETLIST_bin_slice)
 link_design -hier uelzen_bin
@@ -62,16 +64,45 @@ set copies [dict create u_front_end front_end]
 foreach index {0 1 2 3} {
     dict set copies g_slice_${index}_u_slice bin_slice
 }
-read_spef $::env(SPEF_uelzen_bin)
+read_spef [renamed_copy $::env(SPEF_uelzen_bin) {^(\*\d+ )g_slice\\\[(\d)\\\]\\\.u_slice$} {\1g_slice_\2_u_slice} $::env(WORK)/uelzen_bin.spef]
 dict for {copy partition} $copies {
     read_spef -path $copy $::env(SPEF_$partition)
 }
-with_output_to_variable annotation {report_parasitic_annotation}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-    result FAIL parasitics "annotation report not understood: [string trim $annotation]"
+# Tie cells and drivers that reach no load have no wires, and count as met.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set section {}
+set missing {}
+set counts {}
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+        dict set counts $section $count
+        continue
+    }
+    set name [string trim $line]
+    if {$name eq "" || $section eq ""} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+        lappend missing "$name (not found)"
+        continue
+    }
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    set loads 0
+    foreach net [get_nets -quiet -of_objects $pin] {
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {![get_property $other is_hierarchical] && [get_property $other direction] eq "input"} {
+                incr loads
+            }
+        }
+    }
+    if {![string match TIE* $cell] && $loads > 0} {
+        lappend missing "$name ($section)"
+    }
+}
+if {[dict size $counts] != 2} {
+    result FAIL parasitics "annotation report not understood: [string range [string trim $annotation] 0 200]"
 } else {
-    check parasitics [expr {$unannotated == 0 && $partial == 0}] "$unannotated drivers without parasitics, $partial with part of them"
+    check parasitics [expr {$missing eq {}}] "[llength $missing] loaded drivers without full parasitics\
+        ([dict get $counts unannotated] unannotated and [dict get $counts {partially unannotated}] in part, ties and unloaded ones aside) [lrange $missing 0 4]"
 }
 
 # slack
