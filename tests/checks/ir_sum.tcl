@@ -32,7 +32,8 @@ proc rail_drops {report} {
         dict set drops $rail $percent
     }
     if {[dict size $drops] == 0} {
-        error "$report has no rail drop"
+        set texts [lmap item [dict get $data checks ir items] {dict get $item text}]
+        error "$report has no rail drop (ir [dict get $data checks ir status]: [join $texts {; }])"
     }
     return $drops
 }
