@@ -1,7 +1,6 @@
 set corner $::env(CORNER)
 set kit $::env(PLATFORM_DIR)
 set failures 0
-set figures {}
 
 proc result {state name text} {
     puts [format "%-4s %-16s %s" $state $name $text]
@@ -68,6 +67,7 @@ read_spef [renamed_copy $::env(SPEF_uelzen_bin) {^(\*\d+ )g_slice\\\[(\d)\\\]\\\
 dict for {copy partition} $copies {
     read_spef -path $copy $::env(SPEF_$partition)
 }
+
 # Tie cells and drivers that reach no load have no wires, and count as met.
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 set section {}
@@ -193,9 +193,9 @@ proc known_arrival {object} {
 # for an input and outside for an output, so it holds the wire on that side
 # too. It counts from the mean clock arrival at the copy's registers.
 set over {}
-set untimed {}
+set unbudgeted {}
 set checked 0
-set quiet 0
+set quiet {}
 set worst {}
 dict for {copy partition} $copies {
     set budgets [port_budgets signoff/$partition.toml]
@@ -203,11 +203,11 @@ dict for {copy partition} $copies {
     set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
     foreach pin [get_pins $copy/*] {
         set port [lindex [split [get_full_name $pin] /] end]
-        if {$port in {clk}} continue
+        if {$port eq "clk"} continue
         set direction [get_property $pin direction]
         set budget [budget_of $budgets [regsub {\[\d+\]$} $port {}]]
         if {$budget eq {}} {
-            lappend untimed "$copy/$port (no budget)"
+            lappend unbudgeted "$copy/$port"
             continue
         }
         lassign $budget - input_max output_max
@@ -234,7 +234,7 @@ dict for {copy partition} $copies {
             }
         }
         if {$latest eq {}} {
-            incr quiet
+            lappend quiet $copy/$port
             continue
         }
         incr checked
@@ -247,14 +247,17 @@ dict for {copy partition} $copies {
         }
     }
 }
-if {$untimed ne {}} {
-    result FAIL port_budgets "[llength $untimed] ports without a budget: [lrange $untimed 0 4]"
+if {$unbudgeted ne {}} {
+    result FAIL port_budgets "[llength $unbudgeted] ports without a budget: [lrange $unbudgeted 0 4]"
+}
+if {$quiet ne {}} {
+    result INFO quiet_ports "[llength $quiet] ports carry no timed path: $quiet"
 }
 if {$worst eq {}} {
     result FAIL port_budgets "no partition port carries a timed path"
 } else {
-    check port_budgets [expr {$over eq {}}] "[format "%d of %d ports over budget, worst %s at %.1f%% of %.0f%%, %d ports carry no timed path" \
-        [llength $over] $checked [lindex $worst 0] [lindex $worst 1] [lindex $worst 2] $quiet] [lrange $over 0 4]"
+    check port_budgets [expr {$over eq {}}] "[format "%d of %d ports over budget, worst %s at %.1f%% of %.0f%%" \
+        [llength $over] $checked [lindex $worst 0] [lindex $worst 1] [lindex $worst 2]] [lrange $over 0 4]"
 }
 
 puts [expr {$failures ? "FAIL flat_timing $corner: $failures failed" : "PASS flat_timing $corner"}]
