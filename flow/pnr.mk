@@ -141,10 +141,10 @@ $(foreach partition,$(PNR_PARTITIONS),$(eval $(call pnr_partition,$(partition)))
 
 build/uelzen_bin/1_floorplan.odb: $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef)
 
-# pictures of the routed partitions and the placed top
+# pictures of the routed levels
 PICTURE_DEF_bin_slice = build/bin_slice/final.def
 PICTURE_DEF_front_end = build/front_end/final.def
-PICTURE_DEF_uelzen_bin = build/uelzen_bin/8_detail_place.def
+PICTURE_DEF_uelzen_bin = build/uelzen_bin/final.def
 define pnr_picture
 doc/floorplan/$(1).png: flow/picture.tcl $(PICTURE_DEF_$(1))
 	$$(call pnr_env,$(1)) PICTURE_DEF=$(PICTURE_DEF_$(1)) PICTURE=build/$(1)/picture.png \
