@@ -69,3 +69,23 @@ its own in this folder.
      - not routed
      - see record
      - ``trial_placement``
+   * - top on placed partition views, 36 um arm
+     - ``uelzen_bin``
+     - global route failed
+     - not timed
+     - not timed
+     - not timed
+     - 3,829 before repair, route failed after
+     - not routed
+     - see record
+     - ``top_route``
+   * - top routed, 50 um arm
+     - ``uelzen_bin``
+     - GDS
+     - +61.1
+     - 0
+     - +10.1 (FF)
+     - 82 over adjusted capacity, all with free tracks
+     - 0
+     - 3,573
+     - ``top_route``

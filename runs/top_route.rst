@@ -1,0 +1,201 @@
+Top routing
+===========
+
+The top was taken from its placement through scan stitching, the clock tree,
+global and detailed routing, a hold repair on the extracted layout, fill and
+the GDS merge. It was first run on views written from the placed partitions,
+which have no clock tree and no routing, to judge the channels, and then on
+the partitions' routed views (the front end's final run and the slice's
+routed run of the same hour).
+
+Channels on placed partition views
+----------------------------------
+
+With the planned 36 um arm, the 30 um keep-out left 3.3 um on each side of
+it. The north slices' eviction and list pins sit on their east edges within
+30 um of the band corner, so about half of them face the keep-out, and their
+wires had to turn south through those gaps. The AXI pins spanned 40 um of the
+east edge against a 20 um write-master region. Global routing overflowed
+before repair and failed after it:
+
+::
+
+  [INFO GRT-9011] Tightest area ... 294% near (127.7, 135.7) um
+  [ERROR GRT-0232] Routing congestion too high.
+
+The arm was widened to 50 um, which leaves 10 um on either side of the
+keep-out, the write-master region was made 30 um tall and the AXI pins were
+kept within 28 um of it. The die grew from 273.5 x 218.7 um to 288.1 x
+230.3 um and stays 5:4. Every plain channel and die margin stays within 12 um.
+
+On the same views, detailed routing then stopped after 16 minutes with 9
+violations, all on M6 where VSS straps of the top's core grid ended 0.1 um
+from the slices' west edges, beside the update-lane pins. The macro grid now
+takes a 1 um halo at the top, so the core straps stop short of the
+partitions. A later placement put the front end flush with the core, 1.3 um
+from the die's own link pins, and global routing failed in the gcells between
+them (GRT-0116, no horizontal capacity). The front end now stands 2.16 um in
+from the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Overflow, first route
+     - After repair
+     - Detailed route
+   * - 36 um arm, 20 um region, 40 um AXI span
+     - 3,829 tracks
+     - 15,743, route failed
+     - not run
+   * - 50 um arm, 30 um region, 28 um AXI span
+     - 585, all with free tracks
+     - 1,287, all with free tracks
+     - 9 violations after 16 min
+   * - as above, grid halo 1 um, front end flush
+     - 54
+     - route failed (GRT-0116)
+     - not run
+   * - as above, front end 2.16 um in
+     - 331, all with free tracks
+     - routed
+     - not run on these views
+
+Overflow counts tracks over the adjusted capacity (20% taken off every
+layer). Where all gcells had free tracks no real track was overfull.
+
+Routed partition views
+----------------------
+
+On the routed views the top routed globally with 82 tracks over the adjusted
+capacity after the first route and 125 after repair, all with free tracks
+(tightest 111% at the corner of the write-master region and the east
+channel). Detailed routing took 19 s and ended with no violation, and the
+routed hold repair needed 40 buffers and a second detailed route that also
+ended clean. The whole top ran from floorplan to GDS in about 2 minutes on
+4 threads.
+
+Track use per channel, from the global routes (review item R11). Each channel
+is cut across its run: the west band and the write-master region by a
+vertical line, the arm and the east channel by a horizontal one. Tracks are
+those of the signal layers that cross the cut, less any under the keep-out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Cut
+     - Tracks
+     - Nets
+     - Use
+   * - West band
+     - x = 83.8 um, 11.9 um wide
+     - 741 (M2, M4, M6)
+     - 218
+     - 29%
+   * - Arm at the band
+     - y = 115.0 um, 50.1 um wide
+     - 3,219 (M3, M5, M7)
+     - 596
+     - 19%
+   * - Arm beside the keep-out
+     - y = 140.5 um, 50.1 um wide
+     - 1,293
+     - 305
+     - 24%
+   * - Write-master region
+     - x = 229.0 um, 29.9 um tall
+     - 1,866
+     - 961
+     - 52%
+   * - East channel
+     - y = 178.4 um, 11.7 um wide
+     - 749
+     - 0
+     - 0%
+
+The write-master region is the fullest, with 61% of its M4 tracks in use,
+because the four eviction streams and the AXI port meet there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS SS
+     - Hold WNS SS
+     - Hold WNS FF
+     - Cells
+   * - Clock tree
+     - +33.5 ps
+     - +24.6 ps
+     - +7.0 ps
+     - 21,934
+   * - Global route, before repair
+     - +18.3 ps
+     - +14.0 ps
+     - +2.8 ps
+     - 21,934
+   * - Global route
+     - +46.3 ps
+     - +26.9 ps
+     - +8.0 ps
+     - 29,281
+   * - Final, extracted
+     - +61.1 ps
+     - +31.1 ps
+     - +10.1 ps
+     - 29,321
+
+TNS is 0 at both corners from the clock tree on. Repair on the global routes
+added 6,995 buffers on nets into and over the partitions for their slew.
+
+Clock across both levels
+------------------------
+
+The tree reaches the partitions' clock pins early by their own insertion
+delay, which their timing views carry. ``reports/clock_levels.rpt`` adds each
+partition's own tree (from its latency report) to the arrival at its pin.
+Early arrivals are taken for the first register and late ones for the last,
+so the figures include the 5% OCV spread.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Top registers
+     - Slice registers
+     - Front-end registers
+     - Skew, both levels
+   * - SS
+     - 257 to 316 ps
+     - 229 to 308 ps
+     - 225 to 288 ps
+     - 91 ps
+   * - FF
+     - 154 to 193 ps
+     - 147 to 198 ps
+     - 142 to 180 ps
+     - 57 ps
+
+Sign-off on these views
+-----------------------
+
+``signoff run --only`` with the layout and timing checks passed placement,
+grid, routing, macros, parasitics, corners, slack, clocks, electrical, sdc
+and exceptions (setup slack +67.6 ps, hold slack +1.8 ps, the latter in
+``shift`` at FF from ``rst_n`` into the core reset synchronizer). It failed
+``constrained``:
+
+::
+
+  fail endpoints/func: 8 endpoints are unconstrained:
+  g_slice[0].u_update_station.out_tile[0]$_DFF_P_/D, ...out_tile[9]$_DFF_P_/D ...
+
+The top's update stations register tile bits 0 and 9 of every lane, which the
+front end drives as constants, and its timing view has no arc for those
+outputs. This needs a change to the top's RTL or constraints, not to the
+layout.
+
+Not checked here: the slice's views came from a routed run that was being
+redone, flat timing across both levels was not run, and the partitions' own
+sign-off had not passed, so the top stays open at ``levels``.
