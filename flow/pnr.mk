@@ -57,13 +57,14 @@ PNR_SECTION_13_finish = finish
 settings_through = awk -v want='$(1)' 'previous == "" && /^\# / { if (seen) exit; if (index($$0, "\# " want) == 1) seen = 1 } { print; previous = $$0 }' $(2)
 
 # A stage runs again only when the content of its inputs changes: the stamp
-# is rewritten only then, and the database depends on the stamp alone.
+# is rewritten only then, and the database depends on the stamp alone. A level
+# built around blocks counts their views (PNR_VIEWS_<level>) among the inputs.
 # $(call pnr_stage,LEVEL,STAGE,SCRIPT,FROM,CORNERS)
 define pnr_stage
 build/$(1)/stamps/$(2).sha: $(if $(4),build/$(1)/$(4).odb,$(PNR_NETLIST_$(1))) FORCE
 	@mkdir -p build/$(1)/stamps
 	@$$(call settings_through,$(PNR_SECTION_$(2)),flow/settings/$(1).tcl) > build/$(1)/stamps/$(2).settings
-	$$(call hash_inputs,flow/$(3).tcl flow/load.tcl build/$(1)/stamps/$(2).settings $(PNR_SOURCES_$(2)) \
+	$$(call hash_inputs,flow/$(3).tcl flow/load.tcl build/$(1)/stamps/$(2).settings $(PNR_SOURCES_$(2)) $$(PNR_VIEWS_$(1)) \
 	    $(if $(4),build/$(1)/$(4).odb,$(PNR_NETLIST_$(1)) constraints/$(1).func.sdc),$(LAYOUT_WORDS) $(5))
 
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sha
