@@ -39,3 +39,7 @@ $(TOP)/reports/clock_levels.rpt: flow/top/clock_levels.tcl $(TOP)/13_finish.odb
 
 clock-levels-uelzen_bin: $(TOP)/reports/clock_levels.rpt
 .PHONY: clock-levels-uelzen_bin
+
+# the partitions' views count among the inputs of every stage of the top
+PNR_VIEWS_uelzen_bin = $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef \
+    $(foreach corner,slow typical fast,build/$(partition)/abstract/$(partition).$(corner).lib))

@@ -25,7 +25,6 @@ set arm_width 50.0
 set write_master_height 30.0
 set east_channel 11.5
 set east_column_height [expr {2 * $slice_height + $write_master_height}]
-
 # The die is 5:4. Where the east column needs more height than the columns' width
 # gives, the arm takes the extra width rather than a plain channel.
 set die_width [expr {$core_margin + $front_end_space + $front_end_width + $west_channel + 2 * $slice_width + $arm_width + $east_channel}]
@@ -40,7 +39,6 @@ set die_height [expr {floor(($die_height - 2 * $core_margin) / 0.27) * 0.27 + 2 
 set die_size [list $die_width $die_height]
 set utilization_target {}
 set utilization_growth {}
-
 set arm_left [expr {$core_margin + $front_end_space + $front_end_width + $west_channel + $slice_width}]
 set arm_right [expr {$die_width - $east_channel - $slice_width}]
 set arm_center [expr {($arm_left + $arm_right) / 2.0}]
@@ -61,7 +59,7 @@ set pin_groups [list \
     [list ports {apb_* irq pclk presetn} edge bottom at [expr {$arm_center - 9}] span 16] \
     [list ports {rst_n test_mode scan_*} edge bottom at [expr {$arm_center + 9}] span 16]]
 
-# partitions
+# macros, which are the partitions
 set macro_halo {1.08 1.08}
 set macro_columns [list \
     [list master front_end x west shift $front_end_space from center orient R0] \
