@@ -32,14 +32,6 @@ channels-uelzen_bin: $(TOP)/reports/channels.rpt
 route-uelzen_bin: $(TOP)/11_detail_route.odb
 final-uelzen_bin: $(TOP)/final.def $(TOP)/final.gds
 
-# clock arrival at the top's registers and, through each partition's own
-# tree, at the partitions' registers
-$(TOP)/reports/clock_levels.rpt: flow/top/clock_levels.tcl $(TOP)/13_finish.odb
-	$(call pnr_env,uelzen_bin) CORNERS="slow fast" $(call layout_run,$(TOP)/logs/clock_levels.log,flow/top/clock_levels.tcl)
-
-clock-levels-uelzen_bin: $(TOP)/reports/clock_levels.rpt
-.PHONY: clock-levels-uelzen_bin
-
 # the partitions' views count among the inputs of every stage of the top
 PNR_VIEWS_uelzen_bin = $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef \
     $(foreach corner,slow typical fast,build/$(partition)/abstract/$(partition).$(corner).lib))

@@ -67,13 +67,13 @@ layer). Where all gcells had free tracks no real track was overfull.
 Routed partition views
 ----------------------
 
-On the routed views the top routed globally with 82 tracks over the adjusted
-capacity after the first route and 125 after repair, all with free tracks
-(tightest 111% at the corner of the write-master region and the east
-channel). Detailed routing took 19 s and ended with no violation, and the
-routed hold repair needed 40 buffers and a second detailed route that also
-ended clean. The whole top ran from floorplan to GDS in about 2 minutes on
-4 threads.
+On the partitions' routed views (the front end's and the slice's final runs)
+the top routed globally with 58 tracks over the adjusted capacity after the
+first route and 92 after repair, all with free tracks (tightest 109% at the
+corner of the write-master region and the east channel). Detailed routing
+took 20 s and ended with no violation. The hold repair on the extracted
+layout added 41 buffers, and its second detailed route also ended clean. The
+whole top ran from floorplan to GDS in about 90 s on 4 threads.
 
 Track use per channel, from the global routes (review item R11). Each channel
 is cut across its run: the west band and the write-master region by a
@@ -91,30 +91,30 @@ those of the signal layers that cross the cut, less any under the keep-out.
    * - West band
      - x = 83.8 um, 11.9 um wide
      - 741 (M2, M4, M6)
-     - 218
-     - 29%
+     - 200
+     - 27%
    * - Arm at the band
      - y = 115.0 um, 50.1 um wide
      - 3,219 (M3, M5, M7)
-     - 596
+     - 602
      - 19%
    * - Arm beside the keep-out
      - y = 140.5 um, 50.1 um wide
      - 1,293
-     - 305
-     - 24%
+     - 321
+     - 25%
    * - Write-master region
      - x = 229.0 um, 29.9 um tall
      - 1,866
-     - 961
-     - 52%
+     - 879
+     - 47%
    * - East channel
      - y = 178.4 um, 11.7 um wide
      - 749
      - 0
      - 0%
 
-The write-master region is the fullest, with 61% of its M4 tracks in use,
+The write-master region is the fullest, with 57% of its M4 tracks in use,
 because the four eviction streams and the AXI port meet there.
 
 .. list-table::
@@ -126,56 +126,57 @@ because the four eviction streams and the AXI port meet there.
      - Hold WNS FF
      - Cells
    * - Clock tree
-     - +33.5 ps
-     - +24.6 ps
-     - +7.0 ps
-     - 21,934
+     - +22.0 ps
+     - +21.9 ps
+     - +5.3 ps
+     - 22,108
    * - Global route, before repair
-     - +18.3 ps
-     - +14.0 ps
-     - +2.8 ps
-     - 21,934
+     - +18.1 ps
+     - +12.0 ps
+     - -2.8 ps
+     - 22,108
    * - Global route
-     - +46.3 ps
-     - +26.9 ps
-     - +8.0 ps
-     - 29,281
+     - +13.7 ps
+     - +24.9 ps
+     - +8.1 ps
+     - 29,933
    * - Final, extracted
-     - +61.1 ps
-     - +31.1 ps
-     - +10.1 ps
-     - 29,321
+     - +41.3 ps
+     - +29.3 ps
+     - +10.2 ps
+     - 29,974
 
-TNS is 0 at both corners from the clock tree on. Repair on the global routes
-added 6,995 buffers on nets into and over the partitions for their slew.
+TNS is 0 at both corners after each repair. Repair on the global routes added
+6,845 buffers on nets into and over the partitions for their slew.
 
-Clock across both levels
-------------------------
+Clock and timing across both levels
+-----------------------------------
 
-The tree reaches the partitions' clock pins early by their own insertion
-delay, which their timing views carry. ``reports/clock_levels.rpt`` adds each
-partition's own tree (from its latency report) to the arrival at its pin.
-Early arrivals are taken for the first register and late ones for the last,
-so the figures include the 5% OCV spread.
+The tree reaches the partitions' clock pins early by the insertion delay
+that their timing views carry. The project's flat timing check, with all
+three netlists and their extracted parasitics, gave:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Top registers
-     - Slice registers
-     - Front-end registers
-     - Skew, both levels
+     - Setup WNS
+     - Hold WNS
+     - Core skew, both levels
+     - Late clock arrival (top, front end, slices)
+     - Ports over budget
    * - SS
-     - 257 to 316 ps
-     - 229 to 308 ps
-     - 225 to 288 ps
-     - 91 ps
+     - +42.7 ps
+     - +29.3 ps
+     - 51.4 ps over 29,394 registers
+     - 306 to 333, 308 to 319, 282 to 323 ps
+     - 0 of 2,603
    * - FF
-     - 154 to 193 ps
-     - 147 to 198 ps
-     - 142 to 180 ps
-     - 57 ps
+     - judged at SS
+     - +10.2 ps
+     - 27.9 ps
+     - 181 to 202, 188 to 196, 174 to 197 ps
+     - 0 of 2,603
 
 Sign-off on these views
 -----------------------
@@ -196,6 +197,6 @@ front end drives as constants, and its timing view has no arc for those
 outputs. This needs a change to the top's RTL or constraints, not to the
 layout.
 
-Not checked here: the slice's views came from a routed run that was being
-redone, flat timing across both levels was not run, and the partitions' own
-sign-off had not passed, so the top stays open at ``levels``.
+The sign-off subset ran on the first routed top, which had the slice's
+earlier routed views. The partitions' own sign-off had not passed when it
+ran, so the top stays open at ``levels``.
