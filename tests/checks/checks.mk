@@ -48,6 +48,55 @@ check-reset-unknown-fault: $(RESET_UNKNOWN_INPUTS) tests/checks/break_reset_unkn
 
 .PHONY: check-reset-unknown check-reset-unknown-fault
 
+# static IR drop of each level's final layout, in place of the sign-off ir
+# check while that stops on the macro powers of the limits
+IR_DIR := $(CHECKS)/ir
+IR_ACTIVITY ?= 0.2
+IR_LAYOUT_bin_slice ?= $(BUILD)/bin_slice/final.def
+IR_LAYOUT_front_end ?= $(BUILD)/front_end/final.def
+IR_LAYOUT_uelzen_bin ?= $(BUILD)/uelzen_bin/final.def
+
+# $(call ir_drop,LEVEL,LAYOUT,FOLDER,LOG[,SETTINGS])
+define ir_drop
+mkdir -p $3
+	rm -f $4
+	$(call pnr_env,$1) CORNERS=typical DATABASE=$2 SPEF=$(BUILD)/$1/final.spef WORK=$3 ACTIVITY=$(IR_ACTIVITY) $5 \
+	    $(call layout_run,$4,tests/checks/ir_drop.tcl) > /dev/null 2>&1 || true
+	grep -E '^(PASS|FAIL|INFO) ' $4 || { echo "FAIL ir_drop $1: no result in $4"; tail -n 5 $4; }
+endef
+
+define ir_drop_rules
+check-ir-drop-$1: PNR_CPUS = $(CHECK_CORES)
+check-ir-drop-$1: PNR_THREADS = $(CHECK_THREADS)
+check-ir-drop-$1:
+	$$(call ir_drop,$1,$$(IR_LAYOUT_$1),$(IR_DIR),$(IR_DIR)/$1.log)
+	grep -q '^PASS ir_drop $1' $(IR_DIR)/$1.log
+
+.PHONY: check-ir-drop-$1
+endef
+$(foreach level,$(LEVELS),$(eval $(call ir_drop_rules,$(level))))
+
+# The top takes each partition's power from that partition's own run, so the
+# partitions go first, and every level runs even where one fails.
+check-ir-drop:
+	status=0; for level in $(PARTITIONS) uelzen_bin; do $(MAKE) --no-print-directory check-ir-drop-$$level || status=1; done; exit $$status
+
+# the slice with ten times its macro power must fail both rails, and a missing
+# layout must fail
+check-ir-drop-fault: PNR_CPUS = $(CHECK_CORES)
+check-ir-drop-fault: PNR_THREADS = $(CHECK_THREADS)
+check-ir-drop-fault:
+	$(call ir_drop,bin_slice,$(IR_LAYOUT_bin_slice),$(IR_DIR)/fault,$(IR_DIR)/fault/macro_power.log,MACRO_SCALE=10)
+	grep -q '^FAIL drop/VDD ' $(IR_DIR)/fault/macro_power.log
+	grep -q '^FAIL drop/VSS ' $(IR_DIR)/fault/macro_power.log
+	! grep -q '^PASS ir_drop' $(IR_DIR)/fault/macro_power.log
+	$(call ir_drop,bin_slice,$(IR_DIR)/fault/no_such.def,$(IR_DIR)/fault,$(IR_DIR)/fault/missing.log)
+	grep -q '^FAIL input .*no_such.def is missing' $(IR_DIR)/fault/missing.log
+	! grep -q '^PASS ir_drop' $(IR_DIR)/fault/missing.log
+	@echo "the IR check caught ten times the macro power and a missing layout"
+
+.PHONY: check-ir-drop check-ir-drop-fault
+
 # IR drop of the partitions added to the top's, per rail
 IR_LIMIT_PCT := 2.5
 IR_REPORT_TOP ?= $(BUILD)/signoff/uelzen_bin/report.json
@@ -226,10 +275,10 @@ check-flat-timing-fault:
 .PHONY: check-flat-timing-fault
 
 # every check on the final layouts, and every check against its broken input
-checks: check-reset-unknown check-ir-sum check-flat-timing \
+checks: check-reset-unknown check-ir-drop check-ir-sum check-flat-timing \
 	$(foreach level,$(LEVELS),check-scan-$(level) check-floorplan-final-$(level))
 
-check-faults: check-reset-unknown-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
+check-faults: check-reset-unknown-fault check-ir-drop-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
 	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
 
 .PHONY: checks check-faults
