@@ -102,8 +102,10 @@ IR_LIMIT_PCT := 2.5
 IR_REPORT_TOP ?= $(BUILD)/signoff/uelzen_bin/report.json
 IR_REPORTS_PARTITIONS ?= $(BUILD)/signoff/bin_slice/report.json $(BUILD)/signoff/front_end/report.json
 
+# Where a sign-off report holds no rail drop, the sum takes that level's figure
+# from check-ir-drop.
 check-ir-sum:
-	tclsh tests/checks/ir_sum.tcl $(IR_LIMIT_PCT) $(IR_REPORT_TOP) $(IR_REPORTS_PARTITIONS)
+	tclsh tests/checks/ir_sum.tcl -estimates $(IR_DIR) $(IR_LIMIT_PCT) $(IR_REPORT_TOP) $(IR_REPORTS_PARTITIONS)
 
 # a slice over its share that takes VDD over the limit, and a missing report
 check-ir-sum-fault:

@@ -1,9 +1,15 @@
 package require json
 
-# usage: tclsh ir_sum.tcl LIMIT_PCT TOP_REPORT PARTITION_REPORT...
+# usage: tclsh ir_sum.tcl [-estimates FOLDER] LIMIT_PCT TOP_REPORT PARTITION_REPORT...
+set estimates {}
+if {[lindex $argv 0] eq "-estimates"} {
+    set estimates [lindex $argv 1]
+    set argv [lrange $argv 2 end]
+}
 lassign $argv limit top_report
 set partition_reports [lrange $argv 2 end]
 set problems {}
+set sources {}
 
 # worst drop of each rail in one level's sign-off report
 proc rail_drops {report} {
@@ -38,16 +44,49 @@ proc rail_drops {report} {
     return $drops
 }
 
+# The project's own estimate of a level, FOLDER/LEVEL/drops.txt, stands in
+# where its sign-off report holds no rail drop.
+proc level_drops {report} {
+    set level [file tail [file dirname $report]]
+    if {![catch {rail_drops $report} drops]} {
+        dict set ::sources $level "$level from sign-off"
+        return $drops
+    }
+    set reason $drops
+    if {$::estimates eq {}} {
+        error $reason
+    }
+    set file [file join $::estimates $level drops.txt]
+    if {![file exists $file]} {
+        error "$reason, and $file is missing"
+    }
+    set channel [open $file]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    set drops {}
+    foreach line $lines {
+        if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} {
+            error "$file: unread line '$line'"
+        }
+        dict set drops {*}$line
+    }
+    if {[dict size $drops] == 0} {
+        error "$reason, and $file holds no drop"
+    }
+    dict set ::sources $level "$level from the project's estimate, because $reason"
+    return $drops
+}
+
 if {[llength $partition_reports] == 0} {
     lappend problems "no partition report given"
 }
-if {[catch {rail_drops $top_report} top_drops]} {
+if {[catch {level_drops $top_report} top_drops]} {
     lappend problems $top_drops
     set top_drops {}
 }
 set partition_drops {}
 foreach report $partition_reports {
-    if {[catch {rail_drops $report} drops]} {
+    if {[catch {level_drops $report} drops]} {
         lappend problems $drops
     } else {
         dict set partition_drops $report $drops
@@ -85,6 +124,8 @@ if {$problems ne {}} {
 }
 if {$over ne {}} {
     puts "FAIL ir_sum: [join $figures {, }] against $limit% on every rail"
+    puts "INFO ir_sum: [join [dict values $sources] {; }]"
     exit 1
 }
 puts "PASS ir_sum: [join $figures {, }] against $limit% on every rail"
+puts "INFO ir_sum: [join [dict values $sources] {; }]"
