@@ -47,7 +47,8 @@ A reset acts at the ports once it has passed its synchronizer and, for the
 core, the register pipeline to the partitions. From the eighth ``clk`` edge
 after ``rst_n`` falls, ``prim_ready``, ``axi_awvalid`` and ``axi_wvalid`` are
 low. From the fourth ``pclk`` edge after ``presetn`` falls, ``apb_pready`` and
-``irq`` are low. They stay low until the reset has ended.
+``irq`` are low. They stay low until the reset has ended. A change of ``test_mode`` while
+both reset pins are high resets nothing.
 
 Top level ports (``uelzen_bin``)
 --------------------------------
