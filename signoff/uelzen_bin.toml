@@ -43,12 +43,6 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["rst_n", "presetn"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets through the shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 reason = "asynchronous pins, each into the reset synchronizer of its own domain"
@@ -72,3 +66,8 @@ reason = "bit 0 of each lane's tile is the lane number, which the front end driv
 what = "constant_output"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize", "axi_awburst", "axi_awid", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos"]
 reason = "constant AXI fields, bursts of at most two beats, and address bits below the 32-byte beat"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "axi_bid[0]", "axi_bid[1]", "axi_bid[2]", "axi_bid[3]"]
+reason = "APB addresses are word addresses with the byte offset ignored, and every burst carries one AWID, so BID is not read"
