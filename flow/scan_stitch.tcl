@@ -150,6 +150,10 @@ global_connect
 # too, now that they carry their chains.
 buffer_ports -inputs
 
+# Setup repair would take out a port buffer that costs time, such as those of
+# the raw resets, so the nets from the data inputs to their buffers are kept.
+set_dont_touch [get_nets -of_objects [all_inputs -no_clocks]]
+
 # long scan wires and the enable tree
 estimate_parasitics -placement
 repair_design
