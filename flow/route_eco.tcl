@@ -19,6 +19,18 @@ write_summary $build_dir/reports/route_eco_before.rpt route_eco
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $setup_margin
+
+# Hold in shift mode, where the raw resets are clocked inputs that func leaves
+# without a hold check. Reading a mode drops the other one's constraints, so
+# func is read again afterwards.
+set shift_sdc [string map {.func.sdc .shift.sdc} $::env(SDC)]
+if {[file exists $shift_sdc]} {
+    read_sdc -mode shift $shift_sdc
+    set_propagated_clock [all_clocks]
+    repair_timing -hold -hold_margin $hold_margin
+    read_sdc -mode func $::env(SDC)
+    set_propagated_clock [all_clocks]
+}
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom_layer top_layer
