@@ -25,10 +25,20 @@ module update_station (
         end
     end
 
+    reg [7:0] tile_lane0;
+    reg [7:0] tile_lane1;
+
     always @(posedge clk) begin
-        out_tile <= in_tile;
+        tile_lane0 <= in_tile[8:1];
+        tile_lane1 <= in_tile[17:10];
         out_id <= in_id;
         out_write <= in_write;
+    end
+
+    // the lowest bit of each lane's tile is the lane number, so it is not
+    // carried through a register
+    always @(*) begin
+        out_tile = {tile_lane1, 1'b1, tile_lane0, 1'b0};
     end
 
 endmodule
