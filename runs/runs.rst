@@ -82,10 +82,10 @@ its own in this folder.
    * - top routed, 50 um arm
      - ``uelzen_bin``
      - GDS
-     - +41.3
+     - +17.3
      - 0
-     - +10.2 (FF)
-     - 58 over adjusted capacity, all with free tracks
+     - +10.1 (FF)
+     - 35 over adjusted capacity, all with free tracks
      - 0
-     - 3,602
+     - 3,555
      - ``top_route``

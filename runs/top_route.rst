@@ -68,12 +68,13 @@ Routed partition views
 ----------------------
 
 On the partitions' routed views (the front end's and the slice's final runs)
-the top routed globally with 58 tracks over the adjusted capacity after the
-first route and 92 after repair, all with free tracks (tightest 109% at the
+the top routed globally with 35 tracks over the adjusted capacity after the
+first route and 73 after repair, all with free tracks (tightest 109% at the
 corner of the write-master region and the east channel). Detailed routing
-took 20 s and ended with no violation. The hold repair on the extracted
-layout added 41 buffers, and its second detailed route also ended clean. The
-whole top ran from floorplan to GDS in about 90 s on 4 threads.
+took 24 s and ended with no violation. The hold repair on the extracted
+layout added 46 buffers in func and 6 in shift, and its second detailed
+route also ended clean. The whole top, synthesis included, ran to GDS in
+2 minutes on 4 threads.
 
 Track use per channel, from the global routes (review item R11). Each channel
 is cut across its run: the west band and the write-master region by a
@@ -91,31 +92,31 @@ those of the signal layers that cross the cut, less any under the keep-out.
    * - West band
      - x = 83.8 um, 11.9 um wide
      - 741 (M2, M4, M6)
-     - 200
+     - 196
      - 27%
    * - Arm at the band
      - y = 115.0 um, 50.1 um wide
      - 3,219 (M3, M5, M7)
-     - 602
+     - 626
      - 19%
    * - Arm beside the keep-out
      - y = 140.5 um, 50.1 um wide
      - 1,293
-     - 321
-     - 25%
+     - 298
+     - 23%
    * - Write-master region
      - x = 229.0 um, 29.9 um tall
      - 1,866
-     - 879
-     - 47%
+     - 915
+     - 49%
    * - East channel
      - y = 178.4 um, 11.7 um wide
      - 749
      - 0
      - 0%
 
-The write-master region is the fullest, with 57% of its M4 tracks in use,
-because the four eviction streams and the AXI port meet there.
+The write-master region is the fullest, because the four eviction streams
+and the AXI port meet there.
 
 .. list-table::
    :header-rows: 1
@@ -126,28 +127,28 @@ because the four eviction streams and the AXI port meet there.
      - Hold WNS FF
      - Cells
    * - Clock tree
-     - +22.0 ps
-     - +21.9 ps
-     - +5.3 ps
-     - 22,108
+     - +31.9 ps
+     - +24.1 ps
+     - +5.8 ps
+     - 22,002
    * - Global route, before repair
-     - +18.1 ps
-     - +12.0 ps
-     - -2.8 ps
-     - 22,108
+     - +18.8 ps
+     - +15.3 ps
+     - -2.3 ps
+     - 22,002
    * - Global route
-     - +13.7 ps
-     - +24.9 ps
-     - +8.1 ps
-     - 29,933
+     - +15.2 ps
+     - +26.5 ps
+     - +8.0 ps
+     - 29,507
    * - Final, extracted
-     - +41.3 ps
-     - +29.3 ps
-     - +10.2 ps
-     - 29,974
+     - +17.3 ps
+     - +31.0 ps
+     - +10.1 ps
+     - 29,559
 
 TNS is 0 at both corners after each repair. Repair on the global routes added
-6,845 buffers on nets into and over the partitions for their slew.
+6,918 buffers on nets into and over the partitions for their slew.
 
 Clock and timing across both levels
 -----------------------------------
@@ -166,37 +167,40 @@ three netlists and their extracted parasitics, gave:
      - Late clock arrival (top, front end, slices)
      - Ports over budget
    * - SS
-     - +42.7 ps
-     - +29.3 ps
-     - 51.4 ps over 29,394 registers
-     - 306 to 333, 308 to 319, 282 to 323 ps
+     - +10.0 ps
+     - +31.0 ps
+     - 38.5 ps over 29,386 registers
+     - 289 to 315, 295 to 305, 282 to 320 ps
      - 0 of 2,603
    * - FF
      - judged at SS
-     - +10.2 ps
-     - 27.9 ps
-     - 181 to 202, 188 to 196, 174 to 197 ps
+     - +10.1 ps
+     - 24.7 ps
+     - 177 to 193, 181 to 189, 174 to 199 ps
      - 0 of 2,603
 
-Sign-off on these views
------------------------
+Sign-off without the decks
+--------------------------
 
-``signoff run --only`` with the layout and timing checks passed placement,
-grid, routing, macros, parasitics, corners, slack, clocks, electrical, sdc
-and exceptions (setup slack +67.6 ps, hold slack +1.8 ps, the latter in
-``shift`` at FF from ``rst_n`` into the core reset synchronizer). It failed
-``constrained``:
+The first sign-off run without drc and lvs failed six checks:
 
 ::
 
-  fail endpoints/func: 8 endpoints are unconstrained:
-  g_slice[0].u_update_station.out_tile[0]$_DFF_P_/D, ...out_tile[9]$_DFF_P_/D ...
+  FAIL  structure    fail unread_input: 6 unread inputs not listed ...: apb_paddr[0], apb_paddr[1], axi_bid[0] ...
+  FAIL  crossings    fail other/rst_n: rst_n, presetn: matches no crossing that an earlier entry has not taken
+  FAIL  slack        fail hold/shift/SS: -0.032591 ns, rst_n to u_reset_control.u_core_pin_sync.u_sync.stage1$_DFF_P_/D
+  FAIL  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between: presetn, rst_n
+  FAIL  constrained  fail endpoints/func: 8 endpoints are unconstrained: g_slice[0].u_update_station.out_tile[0]$_DFF_P_/D ...
+  FAIL  levels       fail bin_slice: no run of its own has judged this GDS
 
-The top's update stations register tile bits 0 and 9 of every lane, which the
-front end drives as constants, and its timing view has no arc for those
-outputs. This needs a change to the top's RTL or constraints, not to the
-layout.
+The unread APB byte offset and AXI BID are now allowed with their reason,
+and the crossing entry for shift mode, which sign-off does not search, was
+removed. Setup repair after the clock tree had taken out the port buffers of
+``rst_n`` and ``presetn``, so the nets from the data inputs to their buffers
+are now kept. In shift mode the raw resets are clocked inputs with a hold
+check into their synchronizers' first stages, which func does not time; the
+routed hold repair now also runs in shift mode and mended that endpoint with
+five buffers. The unconstrained endpoints were the update stations' lane
+bits, which the top's RTL now drives as constants. ``levels`` waits for the
+partitions' own sign-off runs.
 
-The sign-off subset ran on the first routed top, which had the slice's
-earlier routed views. The partitions' own sign-off had not passed when it
-ran, so the top stays open at ``levels``.
