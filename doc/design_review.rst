@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and read only the requirements and the plan. Each finding below came with a
 failing case worked through the plan. R1 to R10 are from the first round and
 were fixed in the plan before the RTL. R11 to R15 are from a second reading
-of the plan and were fixed in the specification.
+of the plan and were fixed in the specification. R16 was found by the top's
+first global route and changed the floorplan.
 
 The last column names the testbench run (``+test=`` name), assertion or
 layout run that covers the finding.
@@ -108,9 +109,10 @@ layout run that covers the finding.
        faced a strip of about 3 um at the die edge (40 + 12 + 82 + 36 + 82 =
        252 of 255 um). The slice closes alone and the top fails to route.
      - serious
-     - A 12 um plain east channel. The die is 264 um wide and 211.2 um high.
+     - A plain east channel of up to 12 um (11.5 um as built), with the 5:4
+       outline recomputed from the placed partitions.
      - the floorplan check (channel widths, pin sides), and the top's global
-       route in the east channel
+       route and track count per channel (``runs/top_route.rst``)
    * - R12
      - A core reset of 4 cycles between two ``pclk`` edges was never seen by
        the APB domain, so a waiting ``CMD`` write was never answered and the
@@ -140,6 +142,20 @@ layout run that covers the finding.
        leaves them.
      - ``apb_reset`` (APB reset during pass two, lists at the right
        addresses) and ``core_reset``
+   * - R16
+     - Found at the top's first global route: with a 36 um arm the 30 um
+       keep-out left 3.3 um on either side, level with the north slices'
+       east-edge eviction and list pins, and the AXI pins spanned 40 um of a
+       20 um write-master region. Global routing overflowed by 3,829 tracks
+       (294% beside the keep-out) and failed after repair.
+     - serious
+     - The arm is 50 um wide, 10 um on either side of the keep-out, the
+       write-master region 30 um tall with the AXI pins within 28 um of it.
+       The die grew to 288.1 x 230.3 um and stays 5:4. The arm and region
+       hold logic, so the 12 um rule for plain channels does not apply.
+     - the top's global route (35 tracks over the adjusted capacity, all
+       with free tracks) and its track count per channel
+       (``runs/top_route.rst``)
    * - R15
      - The tile-table entry was given both as ``{count, base}`` and as "base
        in the upper word", which disagree by Verilog's rules. A reader built
