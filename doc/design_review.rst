@@ -142,6 +142,15 @@ layout run that covers the finding.
        leaves them.
      - ``apb_reset`` (APB reset during pass two, lists at the right
        addresses) and ``core_reset``
+   * - R15
+     - The tile-table entry was given both as ``{count, base}`` and as "base
+       in the upper word", which disagree by Verilog's rules. A reader built
+       outside the block could take either.
+     - moderate
+     - Entry defined by bit and byte position: count in [31:0] at offset 0,
+       base in [63:32] at offset 4.
+     - every run that checks the table against the reference model's
+       expected table
    * - R16
      - Found at the top's first global route: with a 36 um arm the 30 um
        keep-out left 3.3 um on either side, level with the north slices'
@@ -156,15 +165,6 @@ layout run that covers the finding.
      - the top's global route (35 tracks over the adjusted capacity, all
        with free tracks) and its track count per channel
        (``runs/top_route.rst``)
-   * - R15
-     - The tile-table entry was given both as ``{count, base}`` and as "base
-       in the upper word", which disagree by Verilog's rules. A reader built
-       outside the block could take either.
-     - moderate
-     - Entry defined by bit and byte position: count in [31:0] at offset 0,
-       base in [63:32] at offset 4.
-     - every run that checks the table against the reference model's
-       expected table
 
 The reviewers also checked and found sound: every full window gives each
 slice two updates in different banks, halves and lanes; one forward covers
