@@ -1488,13 +1488,17 @@ module uelzen_bin_tb;
         check_status(STATE_DONE2, 0, 0);
     endtask
 
+    // one window at a position, sixteen positions to a pair of tile rows
+    function automatic bit [63:0] window_record(int position, bit [31:0] id);
+        return make_record(id, 4 * (position % 16), 4 * (position % 16) + 3, 2 * (position / 16), 2 * (position / 16) + 1);
+    endfunction
+
     // a window on each of several positions in turn, each tile taking one line of 16 entries
     function automatic void window_rounds(int positions, bit [31:0] first_id, output bit [63:0] records[$]);
         records.delete();
         for (int round = 0; round < 16; round++)
             for (int position = 0; position < positions; position++)
-                records.push_back(make_record(first_id + records.size(), 4 * (position % 16), 4 * (position % 16) + 3,
-                                              2 * (position / 16), 2 * (position / 16) + 1));
+                records.push_back(window_record(position, first_id + records.size()));
         finish_stream(records);
     endfunction
 
@@ -1510,6 +1514,56 @@ module uelzen_bin_tb;
         latency = measure_latency(0, records.size(), label);
         if (latency > worst)
             worst = latency;
+    endtask
+
+    // Fourteen lines a half fill together. Two of them complete while two new lines open back to
+    // back, so every buffer line of a half is taken for a moment. Two more complete and are replaced
+    // one at a time, each after the line before it has left. No half ever holds more than fourteen
+    // open lines, so every line must leave full and the bursts must follow the eviction rule.
+    task automatic line_turnover();
+        bit [63:0] records[$];
+        bit [31:0] id;
+        int head;
+        int waited;
+
+        id = 32'h7900_0000;
+        for (int round = 0; round < 15; round++)
+            for (int position = 0; position < 14; position++)
+                records.push_back(window_record(position, id + records.size()));
+        records.push_back(window_record(0, id + records.size()));
+        records.push_back(window_record(14, id + records.size()));
+        records.push_back(window_record(1, id + records.size()));
+        records.push_back(window_record(15, id + records.size()));
+        head = records.size();
+        records.push_back(window_record(11, id + records.size()));
+        records.push_back(window_record(16, id + records.size()));
+        records.push_back(window_record(12, id + records.size()));
+        records.push_back(window_record(17, id + records.size()));
+        for (int position = 2; position < 14; position++)
+            if (position != 11 && position != 12)
+                records.push_back(window_record(position, id + records.size()));
+        for (int round = 1; round < 16; round++)
+            for (int position = 14; position < 18; position++)
+                records.push_back(window_record(position, id + records.size()));
+        finish_stream(records);
+        run_pass(1, records);
+
+        // the head back to back, then four records and the start of the tail spaced out
+        model_pass_two(records);
+        start_pass_checked(2);
+        source_push(records[0:head - 1]);
+        for (int position = head; position <= head + 4; position++) begin
+            waited = 0;
+            while (accept_record.size() < position && waited < 20000) begin
+                @(posedge clk);
+                waited++;
+            end
+            repeat (24) @(posedge clk);
+            source_queue.push_back(records[position]);
+        end
+        source_push(records[head + 5:records.size() - 1]);
+        burst_check = BURSTS_EXACT;
+        end_pass(2, records);
     endtask
 
     // lines of one half outnumber its buffer lines
@@ -1538,6 +1592,7 @@ module uelzen_bin_tb;
             run_pass(1, records);
             spaced_pass_two(records, 10, $sformatf("%0d lines a half", positions), worst);
         end
+        line_turnover();
         records.delete();
 
         // more lines than the buffer holds, round robin in slice 0 half 0 and slice 3 half 1
