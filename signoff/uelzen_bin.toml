@@ -57,11 +57,6 @@ scheme = "qualified"
 from = ["u_apb_regs.cmd_hold_code", "u_apb_regs.cmd_hold_list_addr", "u_apb_regs.cmd_hold_table_addr", "u_apb_regs.u_command_receiver.cmd_answer_accept", "u_apb_regs.u_status_sender.status_hold_*"]
 reason = "held from the toggle until its answer, and loaded only on the edge of the synchronized toggle"
 
-[[crossing]]
-scheme = "static"
-from = ["u_front_end.upd0_tile[0]", "u_front_end.upd0_tile[9]", "u_front_end.upd1_tile[0]", "u_front_end.upd1_tile[9]", "u_front_end.upd2_tile[0]", "u_front_end.upd2_tile[9]", "u_front_end.upd3_tile[0]", "u_front_end.upd3_tile[9]"]
-reason = "bit 0 of each lane's tile is the lane number, which the front end drives as a constant"
-
 [[allow]]
 what = "constant_output"
 names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize", "axi_awburst", "axi_awid", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos"]
