@@ -89,3 +89,73 @@ its own in this folder.
      - 0
      - 3,555
      - ``top_route``
+   * - slice first route, SRAMs on leaf clock nets
+     - ``bin_slice``
+     - detailed route, not clean
+     - +12.3 (global route)
+     - 0
+     - +5.1 (FF, global route)
+     - 1 track on 1 gcell edge
+     - 1,375
+     - 3,914
+     - ``slice_sram_clock``, ``slice_macro_pins``
+   * - slice, SRAM clock buffers, R0 columns shifted
+     - ``bin_slice``
+     - finish
+     - +18.3 (global route)
+     - 0
+     - +7.3 (FF, global route)
+     - 2 tracks, all with free tracks
+     - 0
+     - 3,826
+     - ``slice_scan_order``
+   * - slice, chains grouped by clock gate
+     - ``bin_slice``
+     - finish
+     - +21.1 (global route)
+     - 0
+     - +8.4 (FF, global route)
+     - 2 tracks, all with free tracks
+     - 0
+     - 3,674
+     - ``slice_routed_hold``
+   * - slice, routed hold repair from SPEF
+     - ``bin_slice``
+     - GDS and views, whole sign-off
+     - +26.8 (sign-off)
+     - 0
+     - +9.9 (FF, sign-off)
+     - 2 tracks, all with free tracks
+     - 0
+     - 3,680
+     - ``slice_routed_hold``, ``slice_signoff``
+   * - slice, input ports buffered
+     - ``bin_slice``
+     - GDS and views, whole sign-off
+     - +29.7 (final report)
+     - 0
+     - +10.4 (FF, final report)
+     - 1 track, with free tracks
+     - 0
+     - 3,706
+     - ``slice_signoff``
+   * - front end at 9 points of growth
+     - ``front_end``
+     - finish
+     - +35.8 (final report)
+     - 0
+     - +10.3 (FF, final report)
+     - none
+     - 0
+     - 486
+     - ``front_end_outline``
+   * - front end at 8.5 points, input ports buffered
+     - ``front_end``
+     - GDS and views, whole sign-off
+     - +54.1 (sign-off)
+     - 0
+     - +8.1 (FF, sign-off)
+     - none
+     - 0
+     - 495
+     - ``front_end_outline``, ``front_end_signoff``

@@ -1,4 +1,21 @@
 name,figure,value
+bin_slice,bench_id_latency_cycles,9
+bin_slice,bench_many_lines_latency_cycles,9
+bin_slice,bench_pass1_updates_per_cycle,8
+bin_slice,bench_pass2_updates_per_cycle,8
+bin_slice,bench_screen_updates_per_cycle,2.69
+bin_slice,bench_updates_per_cycle,8
+bin_slice,cell_area_um2,3647.78
+bin_slice,core_area_um2,8752.08
+bin_slice,die_area_um2,9160.91
+bin_slice,excepted_endpoints,0
+bin_slice,exceptions,1
+bin_slice,hold_slack_ns,0.008077
+bin_slice,period_ns,0.938
+bin_slice,setup_slack_ns,0.034913
+bin_slice,synth_cells,15852
+bin_slice,timed_endpoints,32700
+bin_slice,wire_length_um,131046
 front_end,bench_id_latency_cycles,9
 front_end,bench_many_lines_latency_cycles,9
 front_end,bench_pass1_updates_per_cycle,8
