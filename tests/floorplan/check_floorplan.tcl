@@ -95,9 +95,32 @@ lassign $die die_x0 die_y0 die_x1 die_y1
 # constraints
 check constraints_matched [expr {[llength $unmatched] == 0}] \
     "[llength $unmatched] constraint objects match nothing [lrange $unmatched 0 4]"
-with_output_to_variable open_ends {check_setup -verbose -unconstrained_endpoints}
-set open_ends [string trim $open_ends]
-check endpoints_timed [expr {$open_ends eq {}}] [expr {$open_ends eq {} ? "every endpoint is constrained" : [lrange [split $open_ends \n] 0 5]}]
+# check_setup lists every endpoint that no clock reaches. Such an endpoint
+# still counts as constrained where a path delay exception gives it a
+# required time, as the raw resets' set_max_delay does: it is open only when
+# no timed path ends on it. A line that names no pin or port is never taken
+# as timed.
+with_output_to_variable listed {check_setup -verbose -unconstrained_endpoints}
+set open_ends {}
+set bounded 0
+foreach line [split [string trim $listed] \n] {
+    set name [string trim $line]
+    if {$name eq {} || [regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $name]} continue
+    set endpoint [sta::find_pin $name]
+    if {$endpoint eq "NULL"} {
+        set endpoint [checked_get_ports -quiet $name]
+    }
+    if {$endpoint eq {} || $endpoint eq "NULL"} {
+        lappend open_ends "$name (not found)"
+    } elseif {[llength [find_timing_paths -to $endpoint -path_delay max]] == 0} {
+        lappend open_ends $name
+    } else {
+        incr bounded
+    }
+}
+check endpoints_timed [expr {$open_ends eq {}}] [expr {$open_ends eq {} \
+    ? "every endpoint is constrained, $bounded by a path delay alone" \
+    : "[llength $open_ends] unconstrained endpoints: [lrange $open_ends 0 5]"}]
 
 # routing layers against the locked limits
 set limits [read [set channel [open $limits_file]]][close $channel]
