@@ -75,8 +75,8 @@ set grid_straps {
     {layer M5 width 0.12 spacing 0.072 pitch 5.4 offset 1.35}
     {layer M6 width 0.288 spacing 0.096 pitch 5.4 offset 1.35}
     {layer M7 width 0.544 spacing 4.856 pitch 10.8 offset 2.0}
-    {layer M8 width 1.6 spacing 3.4 pitch 10.0 offset 4.0}
-    {layer M9 width 1.6 spacing 8.4 pitch 20.0 offset 4.0}
+    {layer M8 width 1.6 spacing 3.4 pitch 10.0 offset 4.0 extend boundary}
+    {layer M9 width 1.6 spacing 8.4 pitch 20.0 offset 4.0 extend boundary}
 }
 set grid_connects {{M1 M2} {M2 M5} {M5 M6} {M6 M7 0.078} {M7 M8} {M8 M9 0.114}}
 # Core straps stop 1 um short of the partitions, since a strap that ends at a
@@ -86,6 +86,15 @@ set macro_straps {}
 set macro_connects {{M6 M7 0.078}}
 set bump_pitch 40.0
 set bump_length 16.0
+# M8 and M9 run out to the die's edge, so that the bump rows reach within
+# about 15 um of the north and south edges (six VDD rows and five VSS rows);
+# over the core alone only five rows of each fitted, and the rail whose last
+# row fell 50 um short of its edge dropped most there. VSS has a strap at
+# both die edges and fills the grid evenly. VDD has 14 straps, so one side of
+# its grid is 20 um short: its bumps are counted from the east, where slices
+# 1 and 3 draw their current, and the short side falls on the west edge, which
+# carries only the front end.
+set bump_columns_from {VDD east VSS west}
 
 # placement
 set place_density 0.5
