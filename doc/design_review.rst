@@ -166,7 +166,7 @@ layout run that covers the finding.
        with free tracks) and its track count per channel
        (``runs/top_route.rst``)
 
-The reviewers also checked and found sound: every full window gives each
+The review also found sound: every full window gives each
 slice two updates in different banks, halves and lanes; one forward covers
 back-to-back updates to one tile; the bank cycle needs about 700 of 938 ps at
 SS with the 10% SRAM derate; the latency table gives 9 of 12 cycles; 64-byte

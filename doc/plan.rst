@@ -285,16 +285,62 @@ scan is swapped in after the floorplan. At the first-cut outlines:
      - 2,332 um2 at 54%
 
 At the estimated cell counts this is about 0.137 um2 a cell in the slice and
-0.130 in the front end. The outlines are recomputed from the first
-synthesized netlists, with scan-flop area.
+0.130 in the front end. These first-cut outlines were replaced by outlines
+derived from the synthesized netlists: the layout settings size each
+partition's core from the netlist's cell area with every flop at scan-flop
+area, over the target less the growth that scan, the clock tree and hold
+repair brought in earlier runs (6 points in the slice, 8.5 in the front end),
+plus the macros. The outlines that this gives, and the utilization reached
+on the routed layouts of the final runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Core
+     - Utilization, final layout
+   * - ``bin_slice``
+     - 95.040 x 96.390 um = 9,160.9 um2
+     - 8,752.1 um2
+     - 52.6% against 52% (within one point)
+   * - ``front_end``
+     - 21.168 x 79.380 um = 1,680.3 um2
+     - 1,467.8 um2
+     - 54.1% against 54% (within one point)
+
+The front end is narrow because it holds a tenth of the logic that the
+requirements estimated: its two SRAMs stand stacked on its west edge and set
+its height.
 
 Die
 ~~~
 
-With the east channel the die is 40 + 12 + 82 + 36 + 82 + 12 = 264 um wide.
-The east column needs 90 + 20 + 90 = 200 um and the west column
-90 + 12 + 90 = 192 um, so the height is set by the 5:4 ratio: 264 / 1.25 =
-211.2 um. The keep-out's center lies 70.4 um below the north edge.
+The die is built up from the partitions' outlines and the channels, each of
+which the layout settings compute: core margin 1.08 um, the front end 2.16 um
+in from the core edge, the 12 um west channel, two slice columns of
+95.04 um, the 50 um arm (36 um in the first cut, widened by R16 of the
+review table so that 10 um of routing stands on either side of the keep-out)
+and the 11.5 um east channel. The east column needs two slices and the 30 um
+write-master region, 222.8 um in height, which the 5:4 height of that width
+holds; had it not, the arm would take the extra width. The width is rounded
+up to the 0.432 um placement grid and the height, 4/5 of the width, down to
+whole rows.
+
+.. list-table:: Die outline that the utilization targets give
+   :header-rows: 1
+
+   * - Width
+     - Height
+     - Area
+     - Core area
+   * - 288.144 um
+     - 230.310 um
+     - 66,362 um2
+     - 65,247 um2
+
+The keep-out's center lies on the arm's center line, 76.8 um below the north
+edge (one third of the die height).
 
 Clock, power and test
 ---------------------
