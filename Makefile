@@ -216,7 +216,17 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 signoff-uelzen_bin: $(addprefix signoff-,$(PARTITIONS))
-signoff: signoff-uelzen_bin
+
+# Every level to GDS and its whole sign-off, then the project's own checks on
+# the final layouts, each also against its broken input, and the hand-off
+# views. Every step runs, and the target fails at the end if any failed.
+signoff:
+	@failed=""; \
+	for step in signoff-uelzen_bin checks check-faults handoff; do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # the flow's own checks
 check-flow: synth

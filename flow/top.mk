@@ -35,3 +35,32 @@ final-uelzen_bin: $(TOP)/final.def $(TOP)/final.gds
 # the partitions' views count among the inputs of every stage of the top
 PNR_VIEWS_uelzen_bin = $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef \
     $(foreach corner,slow typical fast,build/$(partition)/abstract/$(partition).$(corner).lib))
+
+# the top's own abstract, one corner a session like the partitions'
+$(TOP)/abstract/uelzen_bin.lef $(TOP)/abstract/uelzen_bin.slow.lib &: flow/abstract.tcl flow/load.tcl $(TOP)/final.def
+	$(call pnr_env,uelzen_bin) CORNERS=slow $(call layout_run,$(TOP)/logs/abstract_slow.log,flow/abstract.tcl)
+
+$(TOP)/abstract/uelzen_bin.%.lib: flow/abstract.tcl flow/load.tcl $(TOP)/final.def
+	$(call pnr_env,uelzen_bin) CORNERS=$* $(call layout_run,$(TOP)/logs/abstract_$*.log,flow/abstract.tcl)
+
+# hand-off views: the merged GDS, the top's LEF and its Liberty for each corner,
+# the netlist and extraction of every level, and the constraints of both modes,
+# with a list of checksums
+HANDOFF := build/handoff
+HANDOFF_VIEWS = $(TOP)/final.gds $(TOP)/abstract/uelzen_bin.lef \
+    $(foreach corner,slow typical fast,$(TOP)/abstract/uelzen_bin.$(corner).lib) \
+    $(foreach level,$(PNR_LEVELS),build/$(level)/final.v build/$(level)/final.spef) \
+    $(foreach level,$(PNR_LEVELS),constraints/$(level).func.sdc constraints/$(level).shift.sdc)
+
+handoff: $(HANDOFF_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/uelzen_bin.gds
+	cp $(TOP)/abstract/uelzen_bin.lef $(TOP)/abstract/uelzen_bin.*.lib $(HANDOFF)/
+	$(foreach level,$(PNR_LEVELS),cp build/$(level)/final.v $(HANDOFF)/$(level).v && \
+	    cp build/$(level)/final.spef $(HANDOFF)/$(level).spef && \
+	    cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/ &&) true
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF):"; ls $(HANDOFF)
+
+.PHONY: handoff
