@@ -86,8 +86,12 @@ layout run that covers the finding.
      - serious
      - Split 0.7% partition and 1.8% top. Each feed covers a 16 um length of
        its M9 strap.
-     - IR analysis of each level at sign-off, and the drop of each partition
-       added to the top's
+     - the project's own static IR check of each level and its summed check
+       (``check-ir-drop``, ``check-ir-sum``), since sign-off's ir stops on
+       the partitions' locked macro powers; in the final runs the top drops
+       1.292% (VDD) and 1.156% (VSS) against 1.8%, and summed with the worst
+       partition 1.661% and 1.765% against 2.5% (run record
+       ``final_signoff``). Sign-off's ir of the top passes.
    * - R9
      - Partitions sized before the scan swap ended at 55 to 56% against 52
        and 54%.
@@ -103,7 +107,10 @@ layout run that covers the finding.
        the slices' east edges, the west band carries only the lanes to slices
        1 and 3 (about 180 wires).
      - the top's global-route overflow and track use in the west band and
-       the write-master region
+       the write-master region: 35 tracks over the adjusted capacity with
+       none short of tracks; the west band uses 29% of its 741 tracks and the
+       write-master region 49% of 1,866 (channel report, run record
+       ``final_signoff``)
    * - R11
      - The east edge of slices 1 and 3, with 411 eviction and list pins each,
        faced a strip of about 3 um at the die edge (40 + 12 + 82 + 36 + 82 =
@@ -112,7 +119,10 @@ layout run that covers the finding.
      - A plain east channel of up to 12 um (11.5 um as built), with the 5:4
        outline recomputed from the placed partitions.
      - the floorplan check (channel widths, pin sides), and the top's global
-       route and track count per channel (``runs/top_route.rst``)
+       route and track count per channel (run records ``top_route`` and
+       ``final_signoff``). In the final run no signal wire runs along the
+       east channel: the eviction and list pins stand at the slices' band
+       corners, so their wires enter the write-master region directly.
    * - R12
      - A core reset of 4 cycles between two ``pclk`` edges was never seen by
        the APB domain, so a waiting ``CMD`` write was never answered and the
@@ -164,7 +174,7 @@ layout run that covers the finding.
        hold logic, so the 12 um rule for plain channels does not apply.
      - the top's global route (35 tracks over the adjusted capacity, all
        with free tracks) and its track count per channel
-       (``runs/top_route.rst``)
+       (run record ``top_route``)
 
 The review also found sound: every full window gives each
 slice two updates in different banks, halves and lanes; one forward covers
