@@ -128,7 +128,7 @@ its own in this folder.
      - 2 tracks, all with free tracks
      - 0
      - 3,680
-     - ``slice_routed_hold``, ``slice_signoff``
+     - ``slice_routed_hold``
    * - slice, input ports buffered
      - ``bin_slice``
      - GDS and views, whole sign-off
@@ -138,7 +138,7 @@ its own in this folder.
      - 1 track, with free tracks
      - 0
      - 3,706
-     - ``slice_signoff``
+     - ``final_signoff``
    * - front end at 9 points of growth
      - ``front_end``
      - finish
@@ -159,3 +159,43 @@ its own in this folder.
      - 0
      - 495
      - ``front_end_outline``, ``front_end_signoff``
+   * - final slice, whole sign-off
+     - ``bin_slice``
+     - GDS and views, whole sign-off OPEN on power and ir
+     - +33.9 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - none
+     - 0
+     - 3,714
+     - ``final_signoff``
+   * - final front end, whole sign-off
+     - ``front_end``
+     - GDS and views, whole sign-off OPEN on power and ir
+     - +50.9 (sign-off)
+     - 0
+     - +10.0 (FF, sign-off)
+     - none
+     - 0
+     - 490
+     - ``final_signoff``
+   * - top, five bump rows over the core
+     - ``uelzen_bin``
+     - GDS, own IR check failed (VDD 2.514%)
+     - +50.9 (final report)
+     - 0
+     - +10.1 (FF, final report)
+     - 35 over adjusted capacity, none short of tracks
+     - 0
+     - 3,629
+     - ``final_signoff``
+   * - top, grid to the die edge, bumps centred
+     - ``uelzen_bin``
+     - GDS, whole sign-off OPEN on levels
+     - +51.4 (sign-off)
+     - 0
+     - +9.8 (FF, sign-off)
+     - 35 over adjusted capacity, none short of tracks
+     - 0
+     - 3,629
+     - ``final_signoff``
