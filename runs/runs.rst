@@ -6,6 +6,12 @@ with 5% OCV and 28 ps uncertainty, in ps. Hold is not timed before the clock
 tree. Area is standard-cell area with taps, in um2. Each run has a record of
 its own in this folder.
 
+The RTL is frozen at commit ``fdbc411``, the last change that a run called
+for (the front end's constant lane bits, which left ten top endpoints
+unconstrained). Every run from the final round on uses that RTL, and a later
+RTL change needs a reason from a report, a review or a failing test in its
+commit.
+
 .. list-table::
    :header-rows: 1
 
