@@ -416,6 +416,11 @@ Requests that meet
      - Lanes never share a half. Two halves (of one slice or of neighbouring
        slices) share a line only at a region end. Each half then sends its own
        burst to that line with disjoint strobes. Their order is free.
+   * - Both halves of one slice with a line to evict
+     - The slice's eviction port sends one line at a time, with its beats
+       back to back. Which half goes first is free. The slice alternates
+       between its halves, but neither memory nor the lists depend on that
+       order.
    * - Eviction against a new write to its line
      - Once a line's read-out has begun, no entry is written into it. An ID
        for that line allocates a new line and leaves in a later burst with

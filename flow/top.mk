@@ -36,6 +36,9 @@ final-uelzen_bin: $(TOP)/final.def $(TOP)/final.gds
 PNR_VIEWS_uelzen_bin = $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef \
     $(foreach corner,slow typical fast,build/$(partition)/abstract/$(partition).$(corner).lib))
 
+# The first stage's stamp hashes the views, so they must be built before it.
+$(TOP)/stamps/1_floorplan.sha: $(PNR_VIEWS_uelzen_bin)
+
 # the top's own abstract, one corner a session like the partitions'
 $(TOP)/abstract/uelzen_bin.lef $(TOP)/abstract/uelzen_bin.slow.lib &: flow/abstract.tcl flow/load.tcl $(TOP)/final.def
 	$(call pnr_env,uelzen_bin) CORNERS=slow $(call layout_run,$(TOP)/logs/abstract_slow.log,flow/abstract.tcl)
