@@ -107,13 +107,18 @@ IR_REPORTS_PARTITIONS ?= $(BUILD)/signoff/bin_slice/report.json $(BUILD)/signoff
 check-ir-sum:
 	tclsh tests/checks/ir_sum.tcl -estimates $(IR_DIR) $(IR_LIMIT_PCT) $(IR_REPORT_TOP) $(IR_REPORTS_PARTITIONS)
 
-# a slice over its share that takes VDD over the limit, and a missing report
+# a slice over its share that takes VDD over the limit, a missing report, and
+# a top whose sign-off drop, without the partitions' power, passes while its
+# estimate does not
 check-ir-sum-fault:
 	! tclsh tests/checks/ir_sum.tcl $(IR_LIMIT_PCT) tests/cases/ir_over/uelzen_bin/report.json \
 	    tests/cases/ir_over/bin_slice/report.json tests/cases/ir_over/front_end/report.json | tee $(CHECKS)/ir_sum_fault.log
 	grep -q '^FAIL ir_sum: VDD 2.570%' $(CHECKS)/ir_sum_fault.log
 	! tclsh tests/checks/ir_sum.tcl $(IR_LIMIT_PCT) $(CHECKS)/no_such/report.json tests/cases/ir_over/bin_slice/report.json
-	@echo "the check caught a summed drop over the limit and a missing report"
+	! tclsh tests/checks/ir_sum.tcl -estimates tests/cases/ir_estimate/estimates $(IR_LIMIT_PCT) \
+	    $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_estimate/reports/$(level)/report.json) | tee $(CHECKS)/ir_sum_estimate.log
+	grep -q '^FAIL ir_sum: VDD 2.600%' $(CHECKS)/ir_sum_estimate.log
+	@echo "the check caught a summed drop over the limit, a missing report, and a top whose estimate lies above sign-off's drop"
 
 .PHONY: check-ir-sum check-ir-sum-fault
 

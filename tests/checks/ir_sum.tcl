@@ -44,21 +44,11 @@ proc rail_drops {report} {
     return $drops
 }
 
-# The project's own estimate of a level, FOLDER/LEVEL/drops.txt, stands in
-# where its sign-off report holds no rail drop.
-proc level_drops {report} {
-    set level [file tail [file dirname $report]]
-    if {![catch {rail_drops $report} drops]} {
-        dict set ::sources $level "$level from sign-off"
-        return $drops
-    }
-    set reason $drops
-    if {$::estimates eq {}} {
-        error $reason
-    }
+# The project's own estimate of a level, FOLDER/LEVEL/drops.txt.
+proc estimate_drops {level} {
     set file [file join $::estimates $level drops.txt]
     if {![file exists $file]} {
-        error "$reason, and $file is missing"
+        error "$file is missing"
     }
     set channel [open $file]
     set lines [split [string trim [read $channel]] \n]
@@ -71,9 +61,48 @@ proc level_drops {report} {
         dict set drops {*}$line
     }
     if {[dict size $drops] == 0} {
-        error "$reason, and $file holds no drop"
+        error "$file holds no drop"
     }
-    dict set ::sources $level "$level from the project's estimate, because $reason"
+    return $drops
+}
+
+# With estimates given, each rail takes the larger of sign-off's drop and the
+# estimate, because sign-off's ir of the top takes the partitions as blocks
+# without their power. The estimate alone stands in where sign-off has no
+# rail drop, and a missing estimate fails.
+proc level_drops {report} {
+    set level [file tail [file dirname $report]]
+    set signoff_failed [catch {rail_drops $report} signoff]
+    if {$::estimates eq {}} {
+        if {$signoff_failed} {
+            error $signoff
+        }
+        dict set ::sources $level "$level from sign-off"
+        return $signoff
+    }
+    if {[catch {estimate_drops $level} estimate]} {
+        error "$level: $estimate"
+    }
+    if {$signoff_failed} {
+        dict set ::sources $level "$level from the project's estimate, because $signoff"
+        return $estimate
+    }
+    set drops $estimate
+    set picks {}
+    dict for {rail percent} $signoff {
+        if {![dict exists $drops $rail] || $percent > [dict get $drops $rail]} {
+            dict set drops $rail $percent
+            lappend picks "$rail sign-off"
+        } else {
+            lappend picks "$rail estimate"
+        }
+    }
+    dict for {rail percent} $estimate {
+        if {![dict exists $signoff $rail]} {
+            lappend picks "$rail estimate"
+        }
+    }
+    dict set ::sources $level "$level the larger of sign-off and the project's estimate ([join $picks {, }])"
     return $drops
 }
 
