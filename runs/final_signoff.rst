@@ -190,3 +190,26 @@ outputs. Every own check passed on the final layouts, and each failed on its
 broken input in the same round: reset to known outputs, scan shift through
 all 4, 4 and 25 chains, floorplan of each level, IR drop of each level and
 summed, and flat timing.
+
+Clean rebuild
+-------------
+
+``make signoff`` was then run from a clean clone, with an empty build
+folder. Its first attempt stopped at the top's first stamp, which hashed
+the partitions' views before any rule had built them; with the views made
+prerequisites of that stamp (commit ``0abe086``), the second attempt built
+every level, signed off all three (OPEN, OPEN and, for the top, OPEN on
+levels alone), ran every own check and its fault run, and wrote the
+hand-off views in 47 minutes. Every figure of the three sign-off reports
+equalled that of the round above, bench run times aside. Sign-off's lock
+check had nothing to compare in that clone.
+
+The summed IR check then read 0.810% on VDD, because it took sign-off's
+drop of the top (0.441%), which leaves out the partitions' power, wherever
+a report held one. It now takes the larger of sign-off's drop and the
+project's estimate on each rail (1.661% VDD and 1.765% VSS here), and a new
+fault case with a low sign-off drop and a high estimate fails it.
+
+CI from a clean clone with an empty home folder passed all 11 steps in
+about 16 minutes.
+
