@@ -115,9 +115,10 @@ The whole run of the top passed 28 checks, drc and lvs among them::
 
 The record held the figures of the previous round's top, so they were
 recorded anew from this layout (``--only size,placement,slack,routing
---record``). Levels stays open behind the partitions' own OPEN runs. The
-drc check runs the deck on a sample of windows of the die, 140 of 696 in
-this run.
+--record``). A second whole run on the same layout then passed 29 checks,
+record among them, and is OPEN on levels alone, which stays open behind the
+partitions' own OPEN runs. The drc check runs the deck on a sample of
+windows of the die, 140 of 696 in the first run.
 
 .. list-table::
    :header-rows: 1
