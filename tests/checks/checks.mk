@@ -48,6 +48,53 @@ check-reset-unknown-fault: $(RESET_UNKNOWN_INPUTS) tests/checks/break_reset_unkn
 
 .PHONY: check-reset-unknown check-reset-unknown-fault
 
+# the front end's drain status at its own ports
+FE_DRAIN_DIR := $(CHECKS)/fe_drain
+FE_DRAIN_INPUTS = $(CHECKS)/cells/cells.v $(RTL_front_end) tests/front_end/fe_drain_tb.sv
+
+# $(call fe_drain_run,FOLDER,RTL_FILES)
+define fe_drain_run
+rm -rf $1
+	mkdir -p $1
+	printf '%s\n' -v $(CHECKS)/cells/cells.v tb/sram_probe_pkg.sv tb/models/fakeregfile_128x64.v \
+	    $2 tests/front_end/fe_drain_tb.sv > $1/files.f
+	status=0; $(call four_state_sim,$1/files.f,fe_drain_tb,$1/sim.log) || status=$$?; echo $$status > $1/status
+	grep -m 3 ERROR $1/sim.log || true
+	tail -n 1 $1/sim.log
+endef
+
+check-fe-drain: $(FE_DRAIN_INPUTS)
+	$(call fe_drain_run,$(FE_DRAIN_DIR)/design,$(RTL_front_end))
+	test "$$(cat $(FE_DRAIN_DIR)/design/status)" = 0
+	tail -n 1 $(FE_DRAIN_DIR)/design/sim.log | grep -q '^PASS fe_drain'
+
+# three mutants that the top's four-cycle idle hold hides, each in its own file
+FE_DRAIN_MUTANTS := 7 13 18
+FE_DRAIN_MUTANT_FILE_7 := rtl/front_end/fe_update_lane.v
+FE_DRAIN_MUTANT_FILE_13 := rtl/front_end/front_end.v
+FE_DRAIN_MUTANT_FILE_18 := rtl/front_end/fe_expander.v
+
+define fe_drain_mutant_rules
+check-fe-drain-mutant-$1: $(FE_DRAIN_INPUTS) tests/front_end/mutant_$1.sed
+	mkdir -p $(FE_DRAIN_DIR)/mutant_$1_rtl
+	sed -f tests/front_end/mutant_$1.sed $(FE_DRAIN_MUTANT_FILE_$1) > $(FE_DRAIN_DIR)/mutant_$1_rtl/$(notdir $(FE_DRAIN_MUTANT_FILE_$1))
+	! cmp -s $(FE_DRAIN_MUTANT_FILE_$1) $(FE_DRAIN_DIR)/mutant_$1_rtl/$(notdir $(FE_DRAIN_MUTANT_FILE_$1))
+	$$(call fe_drain_run,$(FE_DRAIN_DIR)/mutant_$1,$$(filter-out $(FE_DRAIN_MUTANT_FILE_$1),$$(RTL_front_end)) $(FE_DRAIN_DIR)/mutant_$1_rtl/$(notdir $(FE_DRAIN_MUTANT_FILE_$1)))
+	test "$$$$(cat $(FE_DRAIN_DIR)/mutant_$1/status)" != 0
+	tail -n 1 $(FE_DRAIN_DIR)/mutant_$1/sim.log | grep -q '^FAIL fe_drain'
+	! grep -q '^PASS fe_drain' $(FE_DRAIN_DIR)/mutant_$1/sim.log
+	@echo "the drain check caught mutant $1"
+
+.PHONY: check-fe-drain-mutant-$1
+endef
+$(foreach mutant,$(FE_DRAIN_MUTANTS),$(eval $(call fe_drain_mutant_rules,$(mutant))))
+
+# every mutant runs, and one that passes fails the target
+check-fe-drain-fault:
+	status=0; for mutant in $(FE_DRAIN_MUTANTS); do $(MAKE) --no-print-directory check-fe-drain-mutant-$$mutant || status=1; done; exit $$status
+
+.PHONY: check-fe-drain check-fe-drain-fault
+
 # static IR drop of each level's final layout, in place of the sign-off ir
 # check while that stops on the macro powers of the limits
 IR_DIR := $(CHECKS)/ir
@@ -282,10 +329,10 @@ check-flat-timing-fault:
 .PHONY: check-flat-timing-fault
 
 # every check on the final layouts, and every check against its broken input
-checks: check-reset-unknown check-ir-drop check-ir-sum check-flat-timing \
+checks: check-reset-unknown check-fe-drain check-ir-drop check-ir-sum check-flat-timing \
 	$(foreach level,$(LEVELS),check-scan-$(level) check-floorplan-final-$(level))
 
-check-faults: check-reset-unknown-fault check-ir-drop-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
+check-faults: check-reset-unknown-fault check-fe-drain-fault check-ir-drop-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
 	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
 
 .PHONY: checks check-faults

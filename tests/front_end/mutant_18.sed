@@ -1,0 +1,1 @@
+s/assign idle = ~window_valid & /assign idle = 1'b1 \& /
