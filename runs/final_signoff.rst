@@ -214,3 +214,26 @@ fault case with a low sign-off drop and a high estimate fails it.
 CI from a clean clone with an empty home folder passed all 11 steps in
 about 16 minutes.
 
+Surviving mutants
+-----------------
+
+Each survivor of the three mutation runs was simulated against the design
+at the top's ports, in all twelve runs and in directed variants (a last
+record alone after a long gap, one lane alone, empty and whole-screen
+boxes). None changed a top port in a way that the specification forbids.
+Three of the front end's (7, 13 and 18) change its own ``sts_drained``,
+which the top's four-cycle idle hold hides. A bench of the front end alone
+now checks that status every cycle and fails on each of the three:
+
+::
+
+  PASS fe_drain: 14 passes, 3033 updates, sts_drained at most 4 cycles after drain (bound 8)
+  mutant 7:  FAIL fe_drain: edge 123, pass 1: sts_drained high while lane 1 holds 15 of 16 credits
+  mutant 13: FAIL fe_drain: edge 166, pass 2: sts_drained high 2 edges after the edge that took ctl_start, before the record with last was accepted (0 records accepted)
+  mutant 18: FAIL fe_drain: edge 121, pass 1: sts_drained high while lane 1 still has 1 of its updates to issue
+
+The fault run applies mutant 7 to the full-credit flag of every lane, since
+one module serves all eight; a copy with lane 3 alone mutated also failed
+(pass 3, where lane 3's credits are held back). Sign-off's mutation figures
+are unchanged, since they count the top's bench alone.
+
