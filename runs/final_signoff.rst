@@ -212,7 +212,8 @@ project's estimate on each rail (1.661% VDD and 1.765% VSS here), and a new
 fault case with a low sign-off drop and a high estimate fails it.
 
 CI from a clean clone with an empty home folder passed all 11 steps in
-about 16 minutes.
+about 16 minutes, and all 13 in about 17 minutes once the front end's drain
+check and its fault run had joined them (commit ``7d4422f``).
 
 Surviving mutants
 -----------------
