@@ -50,14 +50,14 @@ check-reset-unknown-fault: $(RESET_UNKNOWN_INPUTS) tests/checks/break_reset_unkn
 
 # the front end's drain status at its own ports
 FE_DRAIN_DIR := $(CHECKS)/fe_drain
-FE_DRAIN_INPUTS = $(CHECKS)/cells/cells.v $(RTL_front_end) tests/front_end/fe_drain_tb.sv
+FE_DRAIN_INPUTS = $(CHECKS)/cells/cells.v $(RTL_front_end) tests/unit/front_end/fe_drain_tb.sv
 
 # $(call fe_drain_run,FOLDER,RTL_FILES)
 define fe_drain_run
 rm -rf $1
 	mkdir -p $1
 	printf '%s\n' -v $(CHECKS)/cells/cells.v tb/sram_probe_pkg.sv tb/models/fakeregfile_128x64.v \
-	    $2 tests/front_end/fe_drain_tb.sv > $1/files.f
+	    $2 tests/unit/front_end/fe_drain_tb.sv > $1/files.f
 	status=0; $(call four_state_sim,$1/files.f,fe_drain_tb,$1/sim.log) || status=$$?; echo $$status > $1/status
 	grep -m 3 ERROR $1/sim.log || true
 	tail -n 1 $1/sim.log
@@ -75,9 +75,9 @@ FE_DRAIN_MUTANT_FILE_13 := rtl/front_end/front_end.v
 FE_DRAIN_MUTANT_FILE_18 := rtl/front_end/fe_expander.v
 
 define fe_drain_mutant_rules
-check-fe-drain-mutant-$1: $(FE_DRAIN_INPUTS) tests/front_end/mutant_$1.sed
+check-fe-drain-mutant-$1: $(FE_DRAIN_INPUTS) tests/unit/front_end/drain_mutant_$1.sed
 	mkdir -p $(FE_DRAIN_DIR)/mutant_$1_rtl
-	sed -f tests/front_end/mutant_$1.sed $(FE_DRAIN_MUTANT_FILE_$1) > $(FE_DRAIN_DIR)/mutant_$1_rtl/$(notdir $(FE_DRAIN_MUTANT_FILE_$1))
+	sed -f tests/unit/front_end/drain_mutant_$1.sed $(FE_DRAIN_MUTANT_FILE_$1) > $(FE_DRAIN_DIR)/mutant_$1_rtl/$(notdir $(FE_DRAIN_MUTANT_FILE_$1))
 	! cmp -s $(FE_DRAIN_MUTANT_FILE_$1) $(FE_DRAIN_DIR)/mutant_$1_rtl/$(notdir $(FE_DRAIN_MUTANT_FILE_$1))
 	$$(call fe_drain_run,$(FE_DRAIN_DIR)/mutant_$1,$$(filter-out $(FE_DRAIN_MUTANT_FILE_$1),$$(RTL_front_end)) $(FE_DRAIN_DIR)/mutant_$1_rtl/$(notdir $(FE_DRAIN_MUTANT_FILE_$1)))
 	test "$$$$(cat $(FE_DRAIN_DIR)/mutant_$1/status)" != 0
