@@ -101,6 +101,17 @@ endef
 
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_level,$(level))))
 
+# views of a level, one corner a session: the partitions' for the top, and
+# the top's for hand-off
+define pnr_abstract
+build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1).slow.lib &: flow/abstract.tcl flow/load.tcl build/$(1)/final.def
+	$$(call pnr_env,$(1)) CORNERS=slow $$(call layout_run,build/$(1)/logs/abstract_slow.log,flow/abstract.tcl)
+
+build/$(1)/abstract/$(1).%.lib: flow/abstract.tcl flow/load.tcl build/$(1)/final.def
+	$$(call pnr_env,$(1)) CORNERS=$$* $$(call layout_run,build/$(1)/logs/abstract_$$*.log,flow/abstract.tcl)
+endef
+$(foreach level,$(PNR_LEVELS),$(eval $(call pnr_abstract,$(level))))
+
 # partitions from the routed database to the views the top reads
 define pnr_partition
 build/$(1)/final.def: build/$(1)/13_finish.odb
@@ -123,12 +134,6 @@ build/$(1)/final.gds: build/$(1)/final.def build/$(1)/klayout.lyt
 	    -rd seal_file= -rd out_file=$$@ -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py > build/$(1)/logs/gds.log 2>&1 \
 	    || { tail -n 20 build/$(1)/logs/gds.log; exit 1; }
-
-build/$(1)/abstract/$(1).lef build/$(1)/abstract/$(1).slow.lib &: flow/abstract.tcl flow/load.tcl build/$(1)/final.def
-	$$(call pnr_env,$(1)) CORNERS=slow $$(call layout_run,build/$(1)/logs/abstract_slow.log,flow/abstract.tcl)
-
-build/$(1)/abstract/$(1).%.lib: flow/abstract.tcl flow/load.tcl build/$(1)/final.def
-	$$(call pnr_env,$(1)) CORNERS=$$* $$(call layout_run,build/$(1)/logs/abstract_$$*.log,flow/abstract.tcl)
 
 LAYOUT_FINAL_$(1) = build/$(1)/final.def build/$(1)/final.gds build/$(1)/abstract/$(1).lef \
     $(foreach corner,slow typical fast,build/$(1)/abstract/$(1).$(corner).lib)

@@ -39,13 +39,6 @@ PNR_VIEWS_uelzen_bin = $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/
 # The first stage's stamp hashes the views, so they must be built before it.
 $(TOP)/stamps/1_floorplan.sha: $(PNR_VIEWS_uelzen_bin)
 
-# the top's own abstract, one corner a session like the partitions'
-$(TOP)/abstract/uelzen_bin.lef $(TOP)/abstract/uelzen_bin.slow.lib &: flow/abstract.tcl flow/load.tcl $(TOP)/final.def
-	$(call pnr_env,uelzen_bin) CORNERS=slow $(call layout_run,$(TOP)/logs/abstract_slow.log,flow/abstract.tcl)
-
-$(TOP)/abstract/uelzen_bin.%.lib: flow/abstract.tcl flow/load.tcl $(TOP)/final.def
-	$(call pnr_env,uelzen_bin) CORNERS=$* $(call layout_run,$(TOP)/logs/abstract_$*.log,flow/abstract.tcl)
-
 # hand-off views: the merged GDS, the top's LEF and its Liberty for each corner,
 # the netlist and extraction of every level, and the constraints of both modes,
 # with a list of checksums
