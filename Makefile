@@ -247,7 +247,7 @@ CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
 CI_FLOORPLAN_FAULT ?= check-floorplan-fault-bin_slice
 CI_STEPS = validate model bench synth-bin_slice $(CI_PLACE) eqcheck-bin_slice-placed \
 	synth-front_end synth-uelzen_bin early $(CI_FLOORPLAN_CHECK) $(CI_FLOORPLAN_FAULT) \
-	check-fe-drain check-fe-drain-fault
+	check-units check-units-fault check-fe-drain check-fe-drain-fault
 
 ci:
 	@passed=0; failed=""; \

@@ -95,6 +95,60 @@ check-fe-drain-fault:
 
 .PHONY: check-fe-drain check-fe-drain-fault
 
+# the block benches under tests/unit, each from its own file list, judged by
+# its last line
+UNIT_RUNS := front_end bin_slice apb scan_engine write_master
+UNIT_LIST_front_end := tests/unit/front_end/files.f
+UNIT_LIST_bin_slice := tests/unit/bin_slice/files.f
+UNIT_LIST_apb := tests/unit/apb/files.f
+UNIT_LIST_scan_engine := tests/unit/top/scan_engine.f
+UNIT_LIST_write_master := tests/unit/top/write_master.f
+UNIT_TOP_front_end := front_end_tb
+UNIT_TOP_bin_slice := bin_slice_tb
+UNIT_TOP_apb := apb_tb
+UNIT_TOP_scan_engine := tb_scan_engine
+UNIT_TOP_write_master := tb_write_master
+UNIT_PASS_front_end := ^front_end unit test: [0-9]+ passed, 0 failed$$
+UNIT_PASS_bin_slice := ^UNIT PASS$$
+UNIT_PASS_apb := ^PASS: [0-9]+ checks$$
+UNIT_PASS_scan_engine := ^PASS tb_scan_engine$$
+UNIT_PASS_write_master := ^PASS tb_write_master$$
+UNIT_DIR := $(CHECKS)/units
+
+# $(call unit_run,RUN,FOLDER,SED_FOR_THE_LIST)
+define unit_run
+rm -rf $2
+	mkdir -p $2
+	sed -e 's|^|$(CURDIR)/$(dir $(UNIT_LIST_$1))|' $3 $(UNIT_LIST_$1) > $2/files.f
+	status=0; $(call four_state_sim,$2/files.f,$(UNIT_TOP_$1),$2/sim.log) || status=$$?; echo $$status > $2/status
+	tail -n 1 $2/sim.log
+endef
+
+define unit_rules
+check-unit-$1:
+	$$(call unit_run,$1,$(UNIT_DIR)/$1,)
+	tail -n 1 $(UNIT_DIR)/$1/sim.log | grep -Eq '$$(UNIT_PASS_$1)'
+	! grep -Eq '(^|[^A-Za-z])(FAIL|ERROR|Error)' $(UNIT_DIR)/$1/sim.log
+
+.PHONY: check-unit-$1
+endef
+$(foreach run,$(UNIT_RUNS),$(eval $(call unit_rules,$(run))))
+
+check-units:
+	status=0; for run in $(UNIT_RUNS); do $(MAKE) --no-print-directory check-unit-$$run || status=1; done; exit $$status
+
+# the front end's unit bench on a front end whose drain status ignores the
+# start delay
+check-units-fault: tests/unit/front_end/drain_mutant_13.sed
+	mkdir -p $(UNIT_DIR)/fault_rtl
+	sed -f tests/unit/front_end/drain_mutant_13.sed rtl/front_end/front_end.v > $(UNIT_DIR)/fault_rtl/front_end.v
+	! cmp -s rtl/front_end/front_end.v $(UNIT_DIR)/fault_rtl/front_end.v
+	$(call unit_run,front_end,$(UNIT_DIR)/fault,-e 's|^.*/rtl/front_end/front_end.v$$|$(CURDIR)/$(UNIT_DIR)/fault_rtl/front_end.v|')
+	! tail -n 1 $(UNIT_DIR)/fault/sim.log | grep -Eq '$(UNIT_PASS_front_end)'
+	@echo "the front end's unit bench caught a drain status that ignores the start delay"
+
+.PHONY: check-units check-units-fault
+
 # static IR drop of each level's final layout, in place of the sign-off ir
 # check while that stops on the macro powers of the limits
 IR_DIR := $(CHECKS)/ir
@@ -329,10 +383,10 @@ check-flat-timing-fault:
 .PHONY: check-flat-timing-fault
 
 # every check on the final layouts, and every check against its broken input
-checks: check-reset-unknown check-fe-drain check-ir-drop check-ir-sum check-flat-timing \
+checks: check-reset-unknown check-units check-fe-drain check-ir-drop check-ir-sum check-flat-timing \
 	$(foreach level,$(LEVELS),check-scan-$(level) check-floorplan-final-$(level))
 
-check-faults: check-reset-unknown-fault check-fe-drain-fault check-ir-drop-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
+check-faults: check-reset-unknown-fault check-units-fault check-fe-drain-fault check-ir-drop-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
 	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
 
 .PHONY: checks check-faults

@@ -1,3 +1,4 @@
+../../../tb/sram_probe_pkg.sv
 ../../../tb/models/fakeregfile_128x64.v
 ICGx1_ASAP7_75t_L.sv
 ../../../rtl/common/clock_gate.v
