@@ -233,6 +233,13 @@ now checks that status every cycle and fails on each of the three:
   mutant 13: FAIL fe_drain: edge 166, pass 2: sts_drained high 2 edges after the edge that took ctl_start, before the record with last was accepted (0 records accepted)
   mutant 18: FAIL fe_drain: edge 121, pass 1: sts_drained high while lane 1 still has 1 of its updates to issue
 
+The project's unit benches under ``tests/unit`` had not been run by any
+target, and the front end's no longer built, since its file list lacked the
+SRAM probe package that the SRAM model imports. With the list mended all
+five pass, and they now run in CI and in ``make signoff``. The front end's
+unit bench fails on mutants 7 and 13 as well (30 and 1 errors), though not
+on 18.
+
 The fault run applies mutant 7 to the full-credit flag of every lane, since
 one module serves all eight; a copy with lane 3 alone mutated also failed
 (pass 3, where lane 3's credits are held back). Sign-off's mutation figures
