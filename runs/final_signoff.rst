@@ -213,7 +213,9 @@ fault case with a low sign-off drop and a high estimate fails it.
 
 CI from a clean clone with an empty home folder passed all 11 steps in
 about 16 minutes, and all 13 in about 17 minutes once the front end's drain
-check and its fault run had joined them (commit ``7d4422f``).
+check and its fault run had joined them (commit ``7d4422f``), and all 15
+in about 19 minutes with the unit benches and their fault run (commit
+``345d89d``).
 
 Surviving mutants
 -----------------
