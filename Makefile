@@ -71,12 +71,12 @@ include tools/sim.mk
 -include flow/pnr.mk
 -include tests/checks/checks.mk
 
-.PHONY: all synth eqcheck early validate model bench ci check-flow clean-synth signoff FORCE
+.PHONY: all synth equivalence early validate model bench ci check-flow clean-synth signoff FORCE
 FORCE:
 
 LAYOUT_GOALS ?= place
 
-all: synth eqcheck early $(LAYOUT_GOALS)
+all: synth equivalence early $(LAYOUT_GOALS)
 
 # The stamp is rewritten only when the content of its inputs changes, so
 # make redoes a stage on a new input and never on a new date alone.
@@ -123,45 +123,9 @@ clean-synth:
 PLACED_DATABASE_bin_slice ?= $(BUILD)/bin_slice/8_detail_place.odb
 PLACED_DATABASE_front_end ?= $(BUILD)/front_end/8_detail_place.odb
 
-# $(call equivalence_steps,LEVEL,FOLDER,TEMPLATE,REMOVED_PORTS)
-define equivalence_steps
-cp -r $(BUILD)/$1/synth/run/stages $2/in/stages
-	printf '%s\n' $(RTL_$1) > $2/rtl.f
-	$(call equivalence_reference,$1,$2/rtl.f,$2,$4) > $2/reference.log 2>&1 \
-		|| { tail -n 30 $2/reference.log; exit 1; }
-	$(call equivalence_job,$1,$2,$3)
-	$(call equivalence,$2) > $2/run.log 2>&1 || { tail -n 30 $2/run.log; exit 1; }
-	tail -n 1 $2/run.log
-endef
+include tools/equivalence.mk
 
-define equivalence_rules
-$(BUILD)/eqcheck/$1/inputs.sha: $(BUILD)/$1/synth/synth.v FORCE
-	$$(call hash_inputs,$(BUILD)/$1/synth/synth.v $$(RTL_$1) tools/eqcheck_job.yaml tools/tools.mk,$$(EQUIV_WORDS) $$(EQUIV_LIBERTY))
-
-$(BUILD)/eqcheck/$1/proved: $(BUILD)/eqcheck/$1/inputs.sha
-	rm -rf $(BUILD)/eqcheck/$1/in $(BUILD)/eqcheck/$1/report.json $(BUILD)/eqcheck/$1/eqcheck.log
-	mkdir -p $(BUILD)/eqcheck/$1/in
-	cp $(BUILD)/$1/synth/synth.v $(BUILD)/eqcheck/$1/in/netlist.v
-	$$(call equivalence_steps,$1,$(BUILD)/eqcheck/$1,eqcheck_job.yaml,)
-	touch $$@
-
-$(BUILD)/eqcheck/$1-placed/inputs.sha: $$(PLACED_DATABASE_$1) FORCE
-	$$(call hash_inputs,$$(PLACED_DATABASE_$1) $$(RTL_$1) tests/flow/placed_netlist.tcl tools/eqcheck_placed_job.yaml tools/tools.mk,$$(EQUIV_WORDS) $$(EQUIV_LIBERTY))
-
-$(BUILD)/eqcheck/$1-placed/proved: $(BUILD)/eqcheck/$1-placed/inputs.sha $(BUILD)/$1/synth/done
-	rm -rf $(BUILD)/eqcheck/$1-placed/in $(BUILD)/eqcheck/$1-placed/report.json $(BUILD)/eqcheck/$1-placed/eqcheck.log
-	mkdir -p $(BUILD)/eqcheck/$1-placed/in
-	$$(call placed_netlist,$$(PLACED_DATABASE_$1),$(BUILD)/eqcheck/$1-placed/in/netlist.v,$(BUILD)/eqcheck/$1-placed/export.log) > /dev/null
-	$$(call equivalence_steps,$1,$(BUILD)/eqcheck/$1-placed,eqcheck_placed_job.yaml,scan_out)
-	touch $$@
-
-eqcheck-$1: $(BUILD)/eqcheck/$1/proved
-eqcheck-$1-placed: $(BUILD)/eqcheck/$1-placed/proved
-.PHONY: eqcheck-$1 eqcheck-$1-placed
-endef
-$(foreach level,$(PARTITIONS),$(eval $(call equivalence_rules,$(level))))
-
-eqcheck: $(foreach level,$(PARTITIONS),eqcheck-$(level) eqcheck-$(level)-placed)
+equivalence: $(foreach level,$(PARTITIONS),equivalence-$(level) equivalence-$(level)-placed)
 
 # early sign-off: constraints in every mode and corner, before routing
 EARLY_DATABASE_bin_slice ?= $(BUILD)/bin_slice/synth/synth.v
@@ -245,7 +209,7 @@ CI_PLACE ?= place-bin_slice
 CI_PLACED_DEF ?= $(BUILD)/bin_slice/8_detail_place.def
 CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
 CI_FLOORPLAN_FAULT ?= check-floorplan-fault-bin_slice
-CI_STEPS = validate model bench synth-bin_slice $(CI_PLACE) eqcheck-bin_slice-placed \
+CI_STEPS = validate model bench synth-bin_slice $(CI_PLACE) equivalence-bin_slice-placed \
 	synth-front_end synth-uelzen_bin early $(CI_FLOORPLAN_CHECK) $(CI_FLOORPLAN_FAULT) \
 	check-units check-units-fault check-fe-drain check-fe-drain-fault
 
