@@ -18,9 +18,12 @@ sdc = ["constraints/front_end.shift.sdc"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.v"]
+# The front end's drain bench drives the front end as its own top and checks
+# sts_drained against the bench's own count of records, updates and credits;
+# the top's bench sees sts_drained only through the top's idle hold.
+[[extra_bench]]
+top = "fe_drain_tb"
+files = ["tb/sram_probe_pkg.sv", "tests/unit/front_end/fe_drain_tb.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

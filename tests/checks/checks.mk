@@ -66,7 +66,8 @@ endef
 check-fe-drain: $(FE_DRAIN_INPUTS)
 	$(call fe_drain_run,$(FE_DRAIN_DIR)/design,$(RTL_front_end))
 	test "$$(cat $(FE_DRAIN_DIR)/design/status)" = 0
-	tail -n 1 $(FE_DRAIN_DIR)/design/sim.log | grep -q '^PASS fe_drain'
+	grep -q '^PASS fe_drain' $(FE_DRAIN_DIR)/design/sim.log
+	tail -n 1 $(FE_DRAIN_DIR)/design/sim.log | grep -q '^BENCH PASS'
 
 # three mutants that the top's four-cycle idle hold hides, each in its own file
 FE_DRAIN_MUTANTS := 7 13 18
@@ -81,7 +82,8 @@ check-fe-drain-mutant-$1: $(FE_DRAIN_INPUTS) tests/unit/front_end/drain_mutant_$
 	! cmp -s $(FE_DRAIN_MUTANT_FILE_$1) $(FE_DRAIN_DIR)/mutant_$1_rtl/$(notdir $(FE_DRAIN_MUTANT_FILE_$1))
 	$$(call fe_drain_run,$(FE_DRAIN_DIR)/mutant_$1,$$(filter-out $(FE_DRAIN_MUTANT_FILE_$1),$$(RTL_front_end)) $(FE_DRAIN_DIR)/mutant_$1_rtl/$(notdir $(FE_DRAIN_MUTANT_FILE_$1)))
 	test "$$$$(cat $(FE_DRAIN_DIR)/mutant_$1/status)" != 0
-	tail -n 1 $(FE_DRAIN_DIR)/mutant_$1/sim.log | grep -q '^FAIL fe_drain'
+	grep -q '^FAIL fe_drain' $(FE_DRAIN_DIR)/mutant_$1/sim.log
+	tail -n 1 $(FE_DRAIN_DIR)/mutant_$1/sim.log | grep -q '^BENCH FAIL'
 	! grep -q '^PASS fe_drain' $(FE_DRAIN_DIR)/mutant_$1/sim.log
 	@echo "the drain check caught mutant $1"
 

@@ -16,6 +16,11 @@ module fe_drain_tb;
     // lone empty record with last. The bound leaves twice that.
     localparam int DRAIN_BOUND = 8;
 
+    // Inputs that the stimulus tasks drive change this long after the edge,
+    // so that no simulator lets a register behind a clock gate take the new
+    // value on the edge that launched it.
+    localparam real DRIVE_SKEW = 0.1;
+
     typedef struct {
         logic [8:0]  tile;
         logic [31:0] id;
@@ -297,20 +302,20 @@ module fe_drain_tb;
     // stimulus
     task automatic offer(input logic [63:0] record, input int gap);
         repeat (gap) @(posedge clk);
-        prim_valid <= 1'b1;
-        prim_data <= record;
+        prim_valid <= #DRIVE_SKEW 1'b1;
+        prim_data <= #DRIVE_SKEW record;
         do
             @(posedge clk);
         while (!prim_ready);
-        prim_valid <= 1'b0;
-        prim_data <= 64'd0;
+        prim_valid <= #DRIVE_SKEW 1'b0;
+        prim_data <= #DRIVE_SKEW 64'd0;
     endtask
 
     task automatic start_pass(input bit second);
-        ctl_pass2 <= second;
-        ctl_start <= 1'b1;
+        ctl_pass2 <= #DRIVE_SKEW second;
+        ctl_start <= #DRIVE_SKEW 1'b1;
         @(posedge clk);
-        ctl_start <= 1'b0;
+        ctl_start <= #DRIVE_SKEW 1'b0;
     endtask
 
     task automatic wait_drained(input int linger);
@@ -446,12 +451,15 @@ module fe_drain_tb;
     task automatic finish_run();
         if (failed) begin
             $display("FAIL fe_drain: %s", first_failure);
+            $display("BENCH FAIL");
         end else if (pass_count != 14 || updates_total == 0) begin
             $error("stimulus ended early");
             $display("FAIL fe_drain: stimulus ended early after %0d passes", pass_count);
+            $display("BENCH FAIL");
         end else begin
             $display("PASS fe_drain: %0d passes, %0d updates, sts_drained at most %0d cycles after drain (bound %0d)",
                      pass_count, updates_total, longest_delay, DRAIN_BOUND);
+            $display("BENCH PASS");
         end
         $finish;
     endtask
