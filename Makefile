@@ -186,7 +186,7 @@ signoff-uelzen_bin: $(addprefix signoff-,$(PARTITIONS))
 # views. Every step runs, and the target fails at the end if any failed.
 signoff:
 	@failed=""; \
-	for step in signoff-uelzen_bin checks check-faults handoff; do \
+	for step in signoff-uelzen_bin checks check-faults handoff handoff-fault; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \

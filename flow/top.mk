@@ -39,24 +39,71 @@ PNR_VIEWS_uelzen_bin = $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/
 # The first stage's stamp hashes the views, so they must be built before it.
 $(TOP)/stamps/1_floorplan.sha: $(PNR_VIEWS_uelzen_bin)
 
-# hand-off views: the merged GDS, the top's LEF and its Liberty for each corner,
-# the netlist and extraction of every level, and the constraints of both modes,
-# with a list of checksums
+# hand-off views: the merged GDS, every level's LEF, Liberty at each corner,
+# netlist, extraction and constraints of both modes, the runs table and a
+# manifest, each read back once in a session of its own
 HANDOFF := build/handoff
-HANDOFF_VIEWS = $(TOP)/final.gds $(TOP)/abstract/uelzen_bin.lef \
-    $(foreach corner,slow typical fast,$(TOP)/abstract/uelzen_bin.$(corner).lib) \
-    $(foreach level,$(PNR_LEVELS),build/$(level)/final.v build/$(level)/final.spef) \
-    $(foreach level,$(PNR_LEVELS),constraints/$(level).func.sdc constraints/$(level).shift.sdc)
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_VIEWS = $(TOP)/final.gds \
+    $(foreach level,$(PNR_LEVELS),build/$(level)/abstract/$(level).lef \
+        $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/abstract/$(level).$(corner).lib) \
+        build/$(level)/final.v build/$(level)/final.spef \
+        constraints/$(level).func.sdc constraints/$(level).shift.sdc) \
+    runs/runs.rst runs/signoff.csv
+HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell test -z "$$(git status --porcelain --untracked-files=no)" || echo -modified)
 
-handoff: $(HANDOFF_VIEWS)
+# $(call handoff_readback,FOLDER): the views by the timer, one corner or one
+# level and mode a session, and the GDS by KLayout
+define handoff_readback
+rm -rf $1.readback
+	mkdir -p $1.readback
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    HANDOFF=$1 PLATFORM_DIR=$(PNR_PLATFORM) PHASE=abstracts CORNER=$$corner \
+	        $(call layout_run,$1.readback/abstracts_$$corner.log,flow/handoff/readback.tcl) > /dev/null 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' $1.readback/abstracts_$$corner.log || { echo "FAIL readback abstracts $$corner: no result"; status=1; }; \
+	done; \
+	for level in $(PNR_LEVELS); do for mode in func shift; do \
+	    HANDOFF=$1 PLATFORM_DIR=$(PNR_PLATFORM) PHASE=netlist LEVEL=$$level MODE=$$mode \
+	        $(call layout_run,$1.readback/$${level}_$$mode.log,flow/handoff/readback.tcl) > /dev/null 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' $1.readback/$${level}_$$mode.log || { echo "FAIL readback $$level $$mode: no result"; status=1; }; \
+	done; done; \
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$1/uelzen_bin.gds -r flow/handoff/readback_gds.py \
+	    > $1.readback/gds.log 2>&1 || status=1; \
+	grep -E '^(PASS|FAIL|INFO) ' $1.readback/gds.log || { echo "FAIL readback gds: no result"; status=1; }; \
+	test $$status = 0
+endef
+
+HANDOFF_READBACK = flow/handoff/readback.tcl flow/handoff/readback_gds.py
+
+handoff: $(HANDOFF_VIEWS) flow/handoff/manifest.py $(HANDOFF_READBACK)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP)/final.gds $(HANDOFF)/uelzen_bin.gds
-	cp $(TOP)/abstract/uelzen_bin.lef $(TOP)/abstract/uelzen_bin.*.lib $(HANDOFF)/
-	$(foreach level,$(PNR_LEVELS),cp build/$(level)/final.v $(HANDOFF)/$(level).v && \
+	$(foreach level,$(PNR_LEVELS),cp build/$(level)/abstract/$(level).lef build/$(level)/abstract/$(level).*.lib $(HANDOFF)/ && \
+	    cp build/$(level)/final.v $(HANDOFF)/$(level).v && \
 	    cp build/$(level)/final.spef $(HANDOFF)/$(level).spef && \
 	    cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/ &&) true
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF):"; ls $(HANDOFF)
+	cp runs/runs.rst runs/signoff.csv $(HANDOFF)/
+	python3 flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_COMMIT)
+	$(MAKE) --no-print-directory handoff-readback HANDOFF_DIR=$(HANDOFF)
+	@echo "hand-off views in $(HANDOFF), read back"
 
-.PHONY: handoff
+# the views of HANDOFF_DIR read back
+HANDOFF_DIR ?= $(HANDOFF)
+handoff-readback: $(HANDOFF_READBACK)
+	$(call handoff_readback,$(HANDOFF_DIR))
+
+# an emptied Liberty view and a cut GDS must each fail the read-back
+handoff-fault: $(HANDOFF_READBACK)
+	test -f $(HANDOFF)/MANIFEST.csv
+	rm -rf $(HANDOFF)_fault
+	cp -r $(HANDOFF) $(HANDOFF)_fault
+	: > $(HANDOFF)_fault/bin_slice.fast.lib
+	head -c 100000 $(HANDOFF)/uelzen_bin.gds > $(HANDOFF)_fault/uelzen_bin.gds
+	! $(MAKE) --no-print-directory handoff-readback HANDOFF_DIR=$(HANDOFF)_fault > $(HANDOFF)_fault.log 2>&1
+	grep -q '^FAIL bin_slice.fast.lib: empty' $(HANDOFF)_fault.log
+	grep -q '^FAIL .*uelzen_bin.gds: KLayout could not read it' $(HANDOFF)_fault.log
+	@echo "the read-back caught an empty Liberty view and a cut GDS"
+
+.PHONY: handoff handoff-readback handoff-fault
