@@ -195,6 +195,8 @@ proc known_arrival {object} {
 set over {}
 set unbudgeted {}
 set checked 0
+set port_table [open $::env(WORK)/ports_$::env(CORNER).csv w]
+puts $port_table "copy,port,direction,arrival_pct,budget_pct"
 set quiet {}
 set worst {}
 dict for {copy partition} $copies {
@@ -242,11 +244,13 @@ dict for {copy partition} $copies {
         if {$worst eq {} || $share - $limit > [lindex $worst 1] - [lindex $worst 2]} {
             set worst [list "$copy/$port" $share $limit]
         }
+        puts $port_table [format "%s,%s,%s,%.2f,%.0f" $copy $port $direction $share $limit]
         if {$share > $limit} {
             lappend over [format "%s/%s %.1f%% > %.0f%%" $copy $port $share $limit]
         }
     }
 }
+close $port_table
 if {$unbudgeted ne {}} {
     result FAIL port_budgets "[llength $unbudgeted] ports without a budget: [lrange $unbudgeted 0 4]"
 }
