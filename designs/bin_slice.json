@@ -52,8 +52,7 @@
   "spec": "doc/interface.rst",
   "model": "model/binner.py",
   "macros": [
-    "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -65,8 +65,7 @@
   "macros": [
     "bin_slice",
     "front_end",
-    "fakeregfile_128x64",
-    "fakeregfile_64x64"
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

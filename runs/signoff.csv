@@ -12,6 +12,7 @@ bin_slice,excepted_endpoints,0
 bin_slice,exceptions,1
 bin_slice,hold_slack_ns,0.008077
 bin_slice,period_ns,0.938
+bin_slice,power_mw,61.0883
 bin_slice,setup_slack_ns,0.034913
 bin_slice,synth_cells,15852
 bin_slice,timed_endpoints,32700
@@ -29,6 +30,7 @@ front_end,excepted_endpoints,0
 front_end,exceptions,1
 front_end,hold_slack_ns,0.008116
 front_end,period_ns,0.938
+front_end,power_mw,19.9756
 front_end,setup_slack_ns,0.054118
 front_end,synth_cells,2208
 front_end,timed_endpoints,5156

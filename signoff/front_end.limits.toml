@@ -11,7 +11,6 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.5
-macro_mw.fakeregfile_64x64 = 2.0
 
 [[timing.clock]]
 name = "clk"
@@ -24,3 +23,7 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "die_area_um2"
+max = 1681

@@ -74,3 +74,7 @@ min = 8.0
 [[goal]]
 figure = "bench_id_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+max = 66363

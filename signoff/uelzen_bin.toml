@@ -32,9 +32,12 @@ report = "build/signoff/front_end/report.json"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/models/fakeregfile_64x64.v"]
+# Each partition's power on the workload from its own whole sign-off run
+# (power_mw of bin_slice and of front_end, corner TT, run test=workload), so
+# that the top's static IR drop carries the partitions' current.
+[power]
+macro_mw.bin_slice = 61.09
+macro_mw.front_end = 19.98
 
 [[inserted]]
 hold = { scan_en = 0 }
