@@ -23,7 +23,32 @@ if {$corner eq "slow"} {
     set channel [open $build_dir/abstract/$level.lef]
     set abstract [read $channel]
     close $channel
+    set abstract [string map {"CLASS BLOCK ;" "CLASS BLOCK ;\n  SYMMETRY X Y ;"} $abstract]
+
+    # Supply straps are written as pieces of about 2.7 um, half the strap
+    # pitch, because the top's drop analysis draws a block's current at the
+    # centre of each supply pin shape. Whole straps put all of a partition's
+    # current on the one top strap that crosses their centres.
+    set piece 2.7
+    set lines {}
+    set supply 0
+    foreach line [split $abstract \n] {
+        if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+            set supply [expr {$pin in {VDD VSS}}]
+        }
+        if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+                && $x1 - $x0 >= 2 * $piece} {
+            set count [expr {round(($x1 - $x0) / $piece)}]
+            for {set index 0} {$index < $count} {incr index} {
+                set left [format %.3f [expr {$x0 + ($x1 - $x0) * $index / $count}]]
+                set right [format %.3f [expr {$index == $count - 1 ? $x1 : $x0 + ($x1 - $x0) * ($index + 1) / $count}]]
+                lappend lines "${indent}RECT  $left $y0 $right $y1 ;"
+            }
+            continue
+        }
+        lappend lines $line
+    }
     set channel [open $build_dir/abstract/$level.lef w]
-    puts -nonewline $channel [string map {"CLASS BLOCK ;" "CLASS BLOCK ;\n  SYMMETRY X Y ;"} $abstract]
+    puts -nonewline $channel [join $lines \n]
     close $channel
 }

@@ -91,10 +91,11 @@ set bump_length 16.0
 # over the core alone only five rows of each fitted, and the rail whose last
 # row fell 50 um short of its edge dropped most there. VSS has a strap at
 # both die edges and fills the grid evenly. VDD has 14 straps, so one side of
-# its grid is 20 um short: its bumps are counted from the east, where slices
-# 1 and 3 draw their current, and the short side falls on the west edge, which
-# carries only the front end.
-set bump_columns_from {VDD east VSS west}
+# its grid is 20 um short. Its bumps are counted from the west, so that a
+# column stands over the front end, whose 20 mW has no other strap nearby;
+# the short side falls on the east edge, where the columns at 214 and 254 um
+# still stand over slices 1 and 3.
+set bump_columns_from {VDD west VSS west}
 
 # placement
 set place_density 0.5
