@@ -205,23 +205,26 @@ IR_LIMIT_PCT := 2.5
 IR_REPORT_TOP ?= $(BUILD)/signoff/uelzen_bin/report.json
 IR_REPORTS_PARTITIONS ?= $(BUILD)/signoff/bin_slice/report.json $(BUILD)/signoff/front_end/report.json
 
-# Where a sign-off report holds no rail drop, the sum takes that level's figure
-# from check-ir-drop.
+IR_COPIES := bin_slice 4 front_end 1
+
+# sign-off's drops of the top and of its worst partition, added per rail; the
+# own estimate is printed beside them
 check-ir-sum:
-	tclsh tests/checks/ir_sum.tcl -estimates $(IR_DIR) $(IR_LIMIT_PCT) $(IR_REPORT_TOP) $(IR_REPORTS_PARTITIONS)
+	tclsh tests/checks/ir_sum.tcl -crosscheck $(IR_DIR) -copies "$(IR_COPIES)" $(IR_LIMIT_PCT) $(IR_REPORT_TOP) $(IR_REPORTS_PARTITIONS)
 
 # a slice over its share that takes VDD over the limit, a missing report, and
-# a top whose sign-off drop, without the partitions' power, passes while its
-# estimate does not
+# a top whose drop leaves out the partitions' current
 check-ir-sum-fault:
-	! tclsh tests/checks/ir_sum.tcl $(IR_LIMIT_PCT) tests/cases/ir_over/uelzen_bin/report.json \
-	    tests/cases/ir_over/bin_slice/report.json tests/cases/ir_over/front_end/report.json | tee $(CHECKS)/ir_sum_fault.log
-	grep -q '^FAIL ir_sum: VDD 2.570%' $(CHECKS)/ir_sum_fault.log
-	! tclsh tests/checks/ir_sum.tcl $(IR_LIMIT_PCT) $(CHECKS)/no_such/report.json tests/cases/ir_over/bin_slice/report.json
-	! tclsh tests/checks/ir_sum.tcl -estimates tests/cases/ir_estimate/estimates $(IR_LIMIT_PCT) \
-	    $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_estimate/reports/$(level)/report.json) | tee $(CHECKS)/ir_sum_estimate.log
-	grep -q '^FAIL ir_sum: VDD 2.600%' $(CHECKS)/ir_sum_estimate.log
-	@echo "the check caught a summed drop over the limit, a missing report, and a top whose estimate lies above sign-off's drop"
+	! tclsh tests/checks/ir_sum.tcl -copies "$(IR_COPIES)" $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_over/$(level)/report.json) \
+	    | tee $(CHECKS)/ir_sum_fault.log
+	grep -q '^FAIL ir_sum: .*VDD 2.570%' $(CHECKS)/ir_sum_fault.log
+	! tclsh tests/checks/ir_sum.tcl -copies "$(IR_COPIES)" $(IR_LIMIT_PCT) $(CHECKS)/no_such/report.json tests/cases/ir_over/bin_slice/report.json \
+	    tests/cases/ir_over/front_end/report.json | tee $(CHECKS)/ir_sum_missing.log
+	grep -q '^FAIL ir_sum: .*no_such/report.json is missing' $(CHECKS)/ir_sum_missing.log
+	! tclsh tests/checks/ir_sum.tcl -copies "$(IR_COPIES)" $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_no_current/$(level)/report.json) \
+	    | tee $(CHECKS)/ir_sum_no_current.log
+	grep -q "^FAIL ir_sum: the top's drop carries 0.00 mW of blocks" $(CHECKS)/ir_sum_no_current.log
+	@echo "the check caught a summed drop over the limit, a missing report, and a top drop without the partitions' current"
 
 .PHONY: check-ir-sum check-ir-sum-fault
 

@@ -1,18 +1,21 @@
 package require json
 
-# usage: tclsh ir_sum.tcl [-estimates FOLDER] LIMIT_PCT TOP_REPORT PARTITION_REPORT...
-set estimates {}
-if {[lindex $argv 0] eq "-estimates"} {
-    set estimates [lindex $argv 1]
+# usage: tclsh ir_sum.tcl [-crosscheck FOLDER] -copies {LEVEL COUNT ...} LIMIT_PCT TOP_REPORT PARTITION_REPORT...
+set crosscheck {}
+set copies {}
+while {[string match -* [lindex $argv 0]]} {
+    switch -- [lindex $argv 0] {
+        -crosscheck {set crosscheck [lindex $argv 1]}
+        -copies {set copies [lindex $argv 1]}
+        default {puts "FAIL ir_sum: unknown option [lindex $argv 0]"; exit 1}
+    }
     set argv [lrange $argv 2 end]
 }
 lassign $argv limit top_report
 set partition_reports [lrange $argv 2 end]
 set problems {}
-set sources {}
 
-# worst drop of each rail in one level's sign-off report
-proc rail_drops {report} {
+proc read_report {report} {
     if {![file exists $report]} {
         error "$report is missing"
     }
@@ -22,6 +25,12 @@ proc rail_drops {report} {
     if {[catch {json::json2dict $text} data]} {
         error "$report is not JSON"
     }
+    return $data
+}
+
+# worst drop of each rail in one level's sign-off report
+proc rail_drops {report} {
+    set data [read_report $report]
     if {![dict exists $data checks ir items]} {
         error "$report holds no ir check"
     }
@@ -44,9 +53,17 @@ proc rail_drops {report} {
     return $drops
 }
 
-# The project's own estimate of a level, FOLDER/LEVEL/drops.txt.
+proc figure {report name} {
+    set data [read_report $report]
+    if {![dict exists $data figures $name] || ![string is double -strict [dict get $data figures $name]]} {
+        error "$report gives no $name"
+    }
+    return [dict get $data figures $name]
+}
+
+# the project's own estimate of a level, FOLDER/LEVEL/drops.txt
 proc estimate_drops {level} {
-    set file [file join $::estimates $level drops.txt]
+    set file [file join $::crosscheck $level drops.txt]
     if {![file exists $file]} {
         error "$file is missing"
     }
@@ -66,56 +83,44 @@ proc estimate_drops {level} {
     return $drops
 }
 
-# With estimates given, each rail takes the larger of sign-off's drop and the
-# estimate, because sign-off's ir of the top takes the partitions as blocks
-# without their power. The estimate alone stands in where sign-off has no
-# rail drop, and a missing estimate fails.
-proc level_drops {report} {
-    set level [file tail [file dirname $report]]
-    set signoff_failed [catch {rail_drops $report} signoff]
-    if {$::estimates eq {}} {
-        if {$signoff_failed} {
-            error $signoff
+proc level_of {report} {
+    return [file tail [file dirname $report]]
+}
+
+# the top's drop must carry every partition copy's current
+if {$copies eq {}} {
+    lappend problems "no -copies given"
+} elseif {[catch {
+    set carried [figure $top_report macro_power_mw]
+    set drawn 0.0
+    set parts {}
+    foreach report $partition_reports {
+        set level [level_of $report]
+        if {![dict exists $copies $level]} {
+            error "no copy count for $level"
         }
-        dict set ::sources $level "$level from sign-off"
-        return $signoff
+        set power [figure $report power_mw]
+        set drawn [expr {$drawn + [dict get $copies $level] * $power}]
+        lappend parts [format "%d x %s %.2f mW" [dict get $copies $level] $level $power]
     }
-    if {[catch {estimate_drops $level} estimate]} {
-        error "$level: $estimate"
+    if {$carried < 0.99 * $drawn} {
+        error [format "the top's drop carries %.2f mW of blocks, less than its partitions draw (%.2f mW: %s)" $carried $drawn [join $parts {, }]]
     }
-    if {$signoff_failed} {
-        dict set ::sources $level "$level from the project's estimate, because $signoff"
-        return $estimate
-    }
-    set drops $estimate
-    set picks {}
-    dict for {rail percent} $signoff {
-        if {![dict exists $drops $rail] || $percent > [dict get $drops $rail]} {
-            dict set drops $rail $percent
-            lappend picks "$rail sign-off"
-        } else {
-            lappend picks "$rail estimate"
-        }
-    }
-    dict for {rail percent} $estimate {
-        if {![dict exists $signoff $rail]} {
-            lappend picks "$rail estimate"
-        }
-    }
-    dict set ::sources $level "$level the larger of sign-off and the project's estimate ([join $picks {, }])"
-    return $drops
+    set current_note [format "the top's drop carries %.2f mW of blocks (%s)" $carried [join $parts {, }]]
+} message]} {
+    lappend problems $message
 }
 
 if {[llength $partition_reports] == 0} {
     lappend problems "no partition report given"
 }
-if {[catch {level_drops $top_report} top_drops]} {
+if {[catch {rail_drops $top_report} top_drops]} {
     lappend problems $top_drops
     set top_drops {}
 }
 set partition_drops {}
 foreach report $partition_reports {
-    if {[catch {level_drops $report} drops]} {
+    if {[catch {rail_drops $report} drops]} {
         lappend problems $drops
     } else {
         dict set partition_drops $report $drops
@@ -137,7 +142,7 @@ dict for {rail top_drop} $top_drops {
         set drop [dict get $partition_drops $report $rail]
         if {$drop > $worst} {
             set worst $drop
-            set worst_level [file tail [file dirname $report]]
+            set worst_level [level_of $report]
         }
     }
     set total [expr {$top_drop + $worst}]
@@ -147,14 +152,36 @@ dict for {rail top_drop} $top_drops {
     }
 }
 
+# The own estimate is printed beside sign-off's sum and does not decide.
+set estimate_line {}
+if {$crosscheck ne {}} {
+    if {[catch {
+        set top_estimate [estimate_drops [level_of $top_report]]
+        set sums {}
+        dict for {rail drop} $top_estimate {
+            set worst 0.0
+            foreach report $partition_reports {
+                set estimate [estimate_drops [level_of $report]]
+                if {[dict exists $estimate $rail] && [dict get $estimate $rail] > $worst} {
+                    set worst [dict get $estimate $rail]
+                }
+            }
+            lappend sums [format "%s %.3f%%" $rail [expr {$drop + $worst}]]
+        }
+        set estimate_line "own estimate, for comparison only: [join $sums {, }]"
+    } message]} {
+        lappend problems "cross-check: $message"
+    }
+}
+
 if {$problems ne {}} {
     puts "FAIL ir_sum: [join $problems {; }]"
     exit 1
 }
-if {$over ne {}} {
-    puts "FAIL ir_sum: [join $figures {, }] against $limit% on every rail"
-    puts "INFO ir_sum: [join [dict values $sources] {; }]"
-    exit 1
+set state [expr {$over ne {} ? "FAIL" : "PASS"}]
+puts "$state ir_sum: sign-off's drops [join $figures {, }] against $limit% on every rail"
+puts "INFO ir_sum: $current_note"
+if {$estimate_line ne {}} {
+    puts "INFO ir_sum: $estimate_line"
 }
-puts "PASS ir_sum: [join $figures {, }] against $limit% on every rail"
-puts "INFO ir_sum: [join [dict values $sources] {; }]"
+exit [expr {$over ne {} ? 1 : 0}]
