@@ -342,6 +342,17 @@ whole rows.
 The keep-out's center lies on the arm's center line, 76.8 um below the north
 edge (one third of the die height).
 
+The width sets the die, and the 5:4 outline then gives more height than the
+west column and the arm need. The front end is 79.4 um tall in a 230 um
+column, and of the about 5,000 um2 north and south of it, only the west
+channel south of it holds cells (16 buffers in the final layout). The arm
+above the keep-out holds none. The floorplan
+check reports the largest rectangle without a cell outside the keep-out.
+On the placed top of the final run it is 49 x 62 um (3,038 um2), in the arm
+from the keep-out's north edge to the die's. A smaller outline would need
+another aspect ratio or a different arrangement of the columns, and is not
+part of this plan.
+
 Clock, power and test
 ---------------------
 
@@ -355,7 +366,12 @@ Partitions carry their grid up to M6 and expose power pins on M6, with M5
 straps across the SRAMs. The top adds M7 straps over the partitions' M6 pins
 and an M8/M9 mesh over the die, crossing the keep-out. The supply is fed on
 a 40 um bump grid that stands for the SoC's bumps, each feed covering a 16 um
-length of its M9 strap. The static IR-drop limit of 2.5% per rail is split
+length of its M9 strap. Both rails' bump columns are counted from the west
+edge, so that a VDD column stands over the front end. A partition's abstract
+gives each M6 supply strap as pieces of about 2.7 um, because the top's drop
+analysis draws a hardened block's current at the center of each of its
+supply pin shapes. With whole straps it put each slice's 87 mA on the one
+top M7 strap that crosses the straps' centers. The static IR-drop limit of 2.5% per rail is split
 0.7% inside a partition and 1.8% at the top, because the top's grid carries
 the whole block's current over the thin M9. At the typical corner (0.7 V)
 that is 4.9 mV and 12.6 mV. Macro power is taken as 3.5 mW per 128x64 and

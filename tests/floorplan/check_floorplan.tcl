@@ -92,6 +92,15 @@ set die [box_of [$block getDieArea]]
 set core [box_of [$block getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 
+# outline against the specification's goal
+set die_area [expr {[microns [expr {$die_x1 - $die_x0}]] * [microns [expr {$die_y1 - $die_y0}]]}]
+set area_goal [read [set channel [open $limits_file]]][close $channel]
+if {[regexp {\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*max\s*=\s*([0-9.]+)} $area_goal -> area_max]} {
+    check outline_area [expr {$die_area <= $area_max}] [format "die %.1f um2, at most %s" $die_area $area_max]
+} else {
+    result FAIL outline_area "no die_area_um2 goal in $limits_file"
+}
+
 # constraints
 check constraints_matched [expr {[llength $unmatched] == 0}] \
     "[llength $unmatched] constraint objects match nothing [lrange $unmatched 0 4]"
@@ -562,6 +571,62 @@ if {$level eq "uelzen_bin"} {
         }
     }
     check keepout_rows [expr {$rows == 0}] "$rows rows in the keep-out"
+
+    # Largest rectangle of the die that holds no cell, on a 1 um grid, with the
+    # keep-out counted as full. Fill, decap and tap cells are not counted.
+    set step [expr {$dbu}]
+    set columns [expr {int(ceil(double($die_x1 - $die_x0) / $step))}]
+    set grid_rows [expr {int(ceil(double($die_y1 - $die_y0) / $step))}]
+    set full [dict create]
+    set counted 0
+    foreach box [concat [list $keepout] [lmap inst [$block getInsts] {
+            if {[regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} continue
+            box_of $inst}]] {
+        incr counted
+        lassign $box bx0 by0 bx1 by1
+        set c0 [expr {max(0, int(floor(double($bx0 - $die_x0) / $step)))}]
+        set c1 [expr {min($columns - 1, int(ceil(double($bx1 - $die_x0) / $step)) - 1)}]
+        set r0 [expr {max(0, int(floor(double($by0 - $die_y0) / $step)))}]
+        set r1 [expr {min($grid_rows - 1, int(ceil(double($by1 - $die_y0) / $step)) - 1)}]
+        for {set r $r0} {$r <= $r1} {incr r} {
+            for {set c $c0} {$c <= $c1} {incr c} {
+                dict set full $r,$c 1
+            }
+        }
+    }
+    # column heights of empty squares, and the largest rectangle under them
+    set heights [lrepeat $columns 0]
+    set best {0 0 0 0 0}
+    for {set r 0} {$r < $grid_rows} {incr r} {
+        for {set c 0} {$c < $columns} {incr c} {
+            lset heights $c [expr {[dict exists $full $r,$c] ? 0 : [lindex $heights $c] + 1}]
+        }
+        set stack {}
+        for {set c 0} {$c <= $columns} {incr c} {
+            set height [expr {$c < $columns ? [lindex $heights $c] : 0}]
+            set start $c
+            while {$stack ne {} && [lindex $stack end 1] >= $height} {
+                lassign [lindex $stack end] left top
+                set stack [lrange $stack 0 end-1]
+                set area [expr {$top * ($c - $left)}]
+                if {$area > [lindex $best 0]} {
+                    set best [list $area $left [expr {$r - $top + 1}] $c [expr {$r + 1}]]
+                }
+                set start $left
+            }
+            lappend stack [list $start $height]
+        }
+    }
+    lassign $best area c0 r0 c1 r1
+    if {$counted < 2 || $area == 0} {
+        result FAIL empty_region "no cell or no empty square found ($counted boxes)"
+    } else {
+        set unit [microns $step]
+        result INFO empty_region [format "largest region without a cell, outside the keep-out: %.0f x %.0f um, %.0f um2, from (%.0f, %.0f) to (%.0f, %.0f)" \
+            [expr {($c1 - $c0) * $unit}] [expr {($r1 - $r0) * $unit}] [expr {$area * $unit * $unit}] \
+            [expr {[microns $die_x0] + $c0 * $unit}] [expr {[microns $die_y0] + $r0 * $unit}] \
+            [expr {[microns $die_x0] + $c1 * $unit}] [expr {[microns $die_y0] + $r1 * $unit}]]
+    }
 }
 
 puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: passed"}]
