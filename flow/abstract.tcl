@@ -35,6 +35,8 @@ if {$corner eq "slow"} {
     foreach line [split $abstract \n] {
         if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
             set supply [expr {$pin in {VDD VSS}}]
+        } elseif {[regexp {^\s*(END \S+|OBS)\s*$} $line]} {
+            set supply 0
         }
         if {$supply && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
                 && $x1 - $x0 >= 2 * $piece} {
@@ -48,7 +50,33 @@ if {$corner eq "slow"} {
         }
         lappend lines $line
     }
+    set abstract [join $lines \n]
+
+    # The keep-out is left open below M8 in the top's obstructions, so that
+    # the chip can place its monitor there; only the grid's M8 and M9 cross it.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [[ord::get_db_block] getDieArea]
+    set width [format %g [expr {[$die dx] / double($dbu)}]]
+    set height [format %g [expr {[$die dy] / double($dbu)}]]
+    foreach blockage [expr {$blocks eq {} ? {} : [[ord::get_db_block] getBlockages]}] {
+        if {[$blockage isSoft]} continue
+        set box [$blockage getBBox]
+        lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %g [expr {$value / double($dbu)}]}] kx0 ky0 kx1 ky1
+        set lines {}
+        set layer {}
+        foreach line [split $abstract \n] {
+            regexp {^\s*LAYER (\S+) ;} $line -> layer
+            if {$layer ni {M8 M9} && [regexp {^(\s*)RECT\s+0 0 (\S+) (\S+) ;$} $line -> indent right top]
+                    && $right == $width && $top == $height} {
+                lappend lines "${indent}RECT  0 0 $width $ky0 ;" "${indent}RECT  0 $ky1 $width $height ;" \
+                    "${indent}RECT  0 $ky0 $kx0 $ky1 ;" "${indent}RECT  $kx1 $ky0 $width $ky1 ;"
+                continue
+            }
+            lappend lines $line
+        }
+        set abstract [join $lines \n]
+    }
     set channel [open $build_dir/abstract/$level.lef w]
-    puts -nonewline $channel [join $lines \n]
+    puts -nonewline $channel $abstract
     close $channel
 }
