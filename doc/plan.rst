@@ -379,8 +379,8 @@ that is 4.9 mV and 12.6 mV. Macro power is taken as 3.5 mW per 128x64 and
 128x64, 91 mW in all.
 
 Scan flops are swapped in after the floorplan and stitched by location after
-the first global placement, per clock domain, with a lockup latch where a
-chain changes clock tree. Each partition has 4 chains. The top has 4 core
+the first global placement, each chain within one clock domain, so that no
+chain changes clock and none needs a lockup latch. Each partition has 4 chains. The top has 4 core
 chains and 1 APB chain, and brings the partitions' 20 chains out on their
 own ports (25 in all). Vt use is LVT for flops, clock buffers and most logic,
 SLVT on critical paths (at most 35% of cells at each level), and RVT where
