@@ -107,3 +107,13 @@ handoff-fault: $(HANDOFF_READBACK)
 	@echo "the read-back caught an empty Liberty view and a cut GDS"
 
 .PHONY: handoff handoff-readback handoff-fault
+
+# tables of the integration notes, from the final layouts, the scan check and
+# flat timing; the generated file is committed
+INTEGRATION_INPUTS = flow/top/integration_tables.py $(foreach level,$(PNR_LEVELS),build/$(level)/final.def build/$(level)/scan_chains.tsv) \
+    build/checks/scan/uelzen_bin/run/sim.log build/checks/flat_timing/ports_slow.csv signoff/bin_slice.toml signoff/front_end.toml
+
+integration-tables: $(INTEGRATION_INPUTS)
+	python3 flow/top/integration_tables.py --output doc/integration_tables.rst
+
+.PHONY: integration-tables
