@@ -378,6 +378,14 @@ that is 4.9 mV and 12.6 mV. Macro power is taken as 3.5 mW per 128x64 and
 2 mW per 64x64 macro. With 32 write-combining lines all 26 macros are
 128x64, 91 mW in all.
 
+Sign-off's DRC runs the kit's deck on a sample of the die's 10 um windows:
+36 or a fifth of them, whichever is more. At the top that is 140 of 696
+windows, about a fifth of the die, drawn afresh with each seed, and the
+rest of the die is not checked by that run. Before the release the top's
+drc also ran with seeds 2 and 3, each on another draw of 140 windows, and
+found no violation (run record ``release_1_0``). The draws may overlap, so
+the three runs together cover at most 420 of the 696 windows.
+
 Scan flops are swapped in after the floorplan and stitched by location after
 the first global placement, each chain within one clock domain, so that no
 chain changes clock and none needs a lockup latch. Each partition has 4 chains. The top has 4 core

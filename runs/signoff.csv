@@ -49,7 +49,7 @@ uelzen_bin,exceptions,13
 uelzen_bin,hold_slack_ns,0.009823
 uelzen_bin,max_delays_ns,10.938
 uelzen_bin,period_ns,0.938
-uelzen_bin,power_mw,4.37362
+uelzen_bin,power_mw,269.018
 uelzen_bin,setup_slack_ns,0.051424
 uelzen_bin,synth_cells,12313
 uelzen_bin,timed_endpoints,25960
