@@ -111,7 +111,7 @@ handoff-fault: $(HANDOFF_READBACK)
 # tables of the integration notes, from the final layouts, the scan check and
 # flat timing; the generated file is committed
 INTEGRATION_INPUTS = flow/top/integration_tables.py $(foreach level,$(PNR_LEVELS),build/$(level)/final.def build/$(level)/scan_chains.tsv) \
-    build/checks/scan/uelzen_bin/run/sim.log build/checks/flat_timing/ports_slow.csv signoff/bin_slice.toml signoff/front_end.toml
+    build/checks/scan/uelzen_bin/run/sim.log build/checks/flat_timing/slow_ports.csv signoff/bin_slice.toml signoff/front_end.toml
 
 integration-tables: $(INTEGRATION_INPUTS)
 	python3 flow/top/integration_tables.py --output doc/integration_tables.rst

@@ -557,7 +557,7 @@ def main():
                         help="default: build/NAME/scan_chains.tsv")
     parser.add_argument("--top-chains", default="build/uelzen_bin/scan_chains.tsv")
     parser.add_argument("--scan-log", default="build/checks/scan/uelzen_bin/run/sim.log")
-    parser.add_argument("--arrivals", default="build/checks/flat_timing/ports_slow.csv")
+    parser.add_argument("--arrivals", default="build/checks/flat_timing/slow_ports.csv")
     parser.add_argument("--clock-port", action="append", help="partition clock port, left out (default: clk)")
     parser.add_argument("--output", default="doc/integration_tables.rst")
     arguments = parser.parse_args()

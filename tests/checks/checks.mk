@@ -352,7 +352,7 @@ FLAT_SDC ?= constraints/uelzen_bin.func.sdc
 define flat_timing
 $(foreach level,uelzen_bin front_end bin_slice,$(call require_layout,$(FLAT_NETLIST_$(level)),flat_timing) && $(call require_layout,$(FLAT_SPEF_$(level)),flat_timing) && ) true
 	mkdir -p $(CHECKS)/flat_timing
-	CORNER=$1 PLATFORM_DIR=$(PLATFORM_DIR) SDC=$3 WORK=$(CHECKS)/flat_timing \
+	CORNER=$1 PLATFORM_DIR=$(PLATFORM_DIR) SDC=$3 WORK=$(CHECKS)/flat_timing PORT_TABLE=$(basename $2)_ports.csv \
 	    NETLIST_uelzen_bin=$(FLAT_NETLIST_uelzen_bin) NETLIST_front_end=$(FLAT_NETLIST_front_end) NETLIST_bin_slice=$(FLAT_NETLIST_bin_slice) \
 	    SPEF_uelzen_bin=$(FLAT_SPEF_uelzen_bin) SPEF_front_end=$(FLAT_SPEF_front_end) SPEF_bin_slice=$(FLAT_SPEF_bin_slice) \
 	    $(call layout_run,$2,tests/checks/flat_timing.tcl) > /dev/null 2>&1 || true

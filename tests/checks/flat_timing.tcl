@@ -195,7 +195,7 @@ proc known_arrival {object} {
 set over {}
 set unbudgeted {}
 set checked 0
-set port_table [open $::env(WORK)/ports_$::env(CORNER).csv w]
+set port_table [open $::env(PORT_TABLE) w]
 puts $port_table "copy,port,direction,arrival_pct,budget_pct"
 set quiet {}
 set worst {}
