@@ -345,11 +345,12 @@ edge (one third of the die height).
 The width sets the die, and the 5:4 outline then gives more height than the
 west column and the arm need. The front end is 79.4 um tall in a 230 um
 column, and of the about 5,000 um2 north and south of it, only the west
-channel south of it holds cells (16 buffers in the final layout). The arm
+channel south of it holds cells (14 buffers in the final top of release
+1.0). The arm
 above the keep-out holds none. The floorplan
 check reports the largest rectangle without a cell outside the keep-out.
-On the placed top of the final run it is 49 x 62 um (3,038 um2), in the arm
-from the keep-out's north edge to the die's. A smaller outline would need
+On the final top of release 1.0 it is 49 x 62 um (3,038 um2), in the arm
+from the keep-out's north edge to the die's (run record ``release_1_0``). A smaller outline would need
 another aspect ratio or a different arrangement of the columns, and is not
 part of this plan.
 

@@ -205,3 +205,46 @@ commit.
      - 0
      - 3,629
      - ``final_signoff``
+   * - top with the partitions' current, whole straps
+     - ``uelzen_bin``
+     - sign-off power and ir only, failed (VDD 3.75%, VSS 4.28%)
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - unchanged
+     - unchanged
+     - ``closure_signoff``
+   * - top, supply pins in 2.7 um pieces, VDD bumps from the west
+     - ``uelzen_bin``
+     - sign-off power and ir only on a copy of the routed DEF (VDD 0.78%,
+       VSS 1.36%)
+     - not run
+     - not run
+     - not run
+     - unchanged
+     - unchanged
+     - unchanged
+     - ``closure_signoff``
+   * - clean build of ``24c22a2``
+     - all three
+     - GDS and views, whole sign-off: partitions PASS, top FAIL on record
+       alone (power not yet recorded)
+     - +33.9, +50.9, +46.0 (sign-off)
+     - 0
+     - +9.8, +10.0, +9.7 (FF, sign-off)
+     - top 44 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 3,656, 473, 3,459 (sign-off)
+     - ``release_1_0``
+   * - release 1.0, clean build of ``4b9766d``
+     - all three
+     - GDS and views, whole sign-off PASS at every level, then
+       ``--release`` PASS at every level
+     - +33.9, +50.9, +46.0 (sign-off)
+     - 0
+     - +9.8, +10.0, +9.7 (FF, sign-off)
+     - top 44 tracks over adjusted capacity, none short of tracks
+     - 0
+     - 3,656, 473, 3,459 (sign-off)
+     - ``release_1_0``
