@@ -138,3 +138,10 @@ count there. Short excerpts of these three reports stand in
 
 CI from a fresh clone of ``4b9766d`` with an empty home folder passed all
 15 steps in 943 s.
+
+After the release, a reading of the change found that the floorplan check's
+outline test had not been seen to fail. The final layouts' fault run now
+also grows each outline by 10 um, and the check fails it at every level
+(bin_slice 10,124.8 um2 against 9,161, front end 2,474.1 against 1,681, top
+68,665.5 against 66,363) on the main build's layouts; the same check
+passes the unbroken layouts.

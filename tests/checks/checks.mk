@@ -232,9 +232,9 @@ check-ir-sum-fault:
 FINAL_DEF_bin_slice ?= $(BUILD)/bin_slice/final.def
 FINAL_DEF_front_end ?= $(BUILD)/front_end/final.def
 FINAL_DEF_uelzen_bin ?= $(BUILD)/uelzen_bin/final.def
-FINAL_FAULTS_bin_slice := utilization slvt_share scan_chains
-FINAL_FAULTS_front_end := utilization slvt_share scan_chains
-FINAL_FAULTS_uelzen_bin := slvt_share scan_chains keepout_cells keepout_wires
+FINAL_FAULTS_bin_slice := outline_area utilization slvt_share scan_chains
+FINAL_FAULTS_front_end := outline_area utilization slvt_share scan_chains
+FINAL_FAULTS_uelzen_bin := outline_area slvt_share scan_chains keepout_cells keepout_wires
 
 define final_floorplan_rules
 check-floorplan-final-$1: PNR_CPUS = $(CHECK_CORES)

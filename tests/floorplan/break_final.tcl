@@ -81,5 +81,9 @@ if {$::env(LEVEL) eq "uelzen_bin"} {
     puts "break: [$net getName] routed across the keep-out"
 }
 
+# an outline grown by 10 um to the east
+set die [$block getDieArea]
+$block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * [$tech getDbUnitsPerMicron]}] [$die yMax]]
+
 puts "break: $turned cells turned SLVT"
 write_def $::env(BROKEN)

@@ -93,9 +93,9 @@ set core [box_of [$block getCoreArea]]
 lassign $die die_x0 die_y0 die_x1 die_y1
 
 # outline against the specification's goal
+set limits [read [set channel [open $limits_file]]][close $channel]
 set die_area [expr {[microns [expr {$die_x1 - $die_x0}]] * [microns [expr {$die_y1 - $die_y0}]]}]
-set area_goal [read [set channel [open $limits_file]]][close $channel]
-if {[regexp {\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*max\s*=\s*([0-9.]+)} $area_goal -> area_max]} {
+if {[regexp {\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*max\s*=\s*([0-9.]+)} $limits -> area_max]} {
     check outline_area [expr {$die_area <= $area_max}] [format "die %.1f um2, at most %s" $die_area $area_max]
 } else {
     result FAIL outline_area "no die_area_um2 goal in $limits_file"
@@ -132,7 +132,6 @@ check endpoints_timed [expr {$open_ends eq {}}] [expr {$open_ends eq {} \
     : "[llength $open_ends] unconstrained endpoints: [lrange $open_ends 0 5]"}]
 
 # routing layers against the locked limits
-set limits [read [set channel [open $limits_file]]][close $channel]
 regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer
 regexp {top_supply_layer\s*=\s*"(\w+)"} $limits -> supply_layer
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
