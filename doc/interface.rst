@@ -471,7 +471,9 @@ without error. APB transfers have no wait states except on ``CMD`` writes.
      - ``IRQ_EN``
      - RW
      - 0
-     - [0] enables ``irq``.
+     - [0] enables ``irq`` on DONE1 and DONE2, [1] on ``STATUS.overflow``,
+       [2] on ``STATUS.axi_error``. Bits [31:3] read 0. Release 1.1 has
+       bit [0] alone, and its bits [2:1] read 0.
    * - 0x00C
      - ``STATUS``
      - RO
@@ -541,9 +543,46 @@ reset. While it is 1 the core copies read as their reset values.
 Interrupt
 ~~~~~~~~~
 
-``irq`` = ``IRQ_EN[0]`` and (state is DONE1 or DONE2). It falls when the next
-start is accepted, when ``IRQ_EN[0]`` is cleared, or when either reset is
-applied.
+In release 1.2, ``irq`` is registered on ``pclk`` from three causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Enable
+     - Condition
+   * - Pass done
+     - ``IRQ_EN[0]``
+     - ``STATUS.state`` is DONE1 or DONE2
+   * - Overflow
+     - ``IRQ_EN[1]``
+     - ``STATUS.overflow`` is 1
+   * - AXI error
+     - ``IRQ_EN[2]``
+     - ``STATUS.axi_error`` is 1
+
+On each ``pclk`` edge ``irq`` takes the OR of the enabled causes. Each cause
+is read from the same copy of the core status that ``STATUS`` returns, so a
+read of ``STATUS`` after ``irq`` rises shows the cause. ``irq`` falls when the
+next start is accepted (which clears both flags and leaves DONE), when the
+enable of every cause that holds is cleared, or when either reset is applied.
+Setting an enable while its cause holds raises ``irq`` one cycle after the
+write.
+
+``irq`` rises at most 16 ``pclk`` cycles after the ``clk`` edge at which the
+core sets a flag. The bound covers a status transfer that has just missed the
+flag, the first transfer after an accepted start (discarded, because its
+snapshot may predate the start), the transfer that carries the flag and the
+register, with one more cycle for each synchronizer. The core sets
+``axi_error`` on the ``clk`` edge after the B handshake that carries an error
+response. It sets ``overflow`` on the tenth ``clk`` edge after the edge that
+accepts the record whose update is dropped, when that record meets no
+contention: the slice's status register, the top's status register and the
+flag follow the bank data of edge 7 (see `Latency`_).
+
+Release 1.1 has the pass done cause alone: ``irq`` = ``IRQ_EN[0]`` and (state
+is DONE1 or DONE2), and it falls when the next start is accepted, when
+``IRQ_EN[0]`` is cleared, or when either reset is applied.
 
 Resets of one domain
 --------------------
