@@ -69,6 +69,7 @@ signoff_run = taskset -c $(SIGNOFF_CORES) signoff run -j $(SIGNOFF_JOBS) signoff
 include tools/tools.mk
 include tools/sim.mk
 -include flow/pnr.mk
+-include flow/eco.mk
 -include tests/checks/checks.mk
 
 .PHONY: all synth equivalence early validate model bench ci check-flow clean-synth signoff FORCE
@@ -165,6 +166,12 @@ $(BUILD)/signoff-uelzen_bin-bench/done: $(BUILD)/signoff-uelzen_bin-bench.sha
 
 bench: $(BUILD)/signoff-uelzen_bin-bench/done
 
+# the ECO's patched copy with its bench
+eco-bench: eco-src
+	$(call signoff_run,uelzen_bin_eco) --only lock,design,bench --out $(BUILD)/signoff-uelzen_bin_eco-bench
+
+.PHONY: eco-bench
+
 # the reference model against the committed cases
 model:
 	python3 model/make_cases.py --check
@@ -181,12 +188,14 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 signoff-uelzen_bin: $(addprefix signoff-,$(PARTITIONS))
 
-# Every level to GDS and its whole sign-off, then the project's own checks on
-# the final layouts, each also against its broken input, and the hand-off
-# views. Every step runs, and the target fails at the end if any failed.
+# Every level of release 1.1 to GDS and its whole sign-off, the ECO of
+# release 1.2 on its top and the ECO's sign-off, then the project's own checks
+# on the final layouts with the ECO's top, each also against its broken input,
+# and the hand-off views of release 1.2. Every step runs, and the target fails
+# at the end if any failed.
 signoff:
 	@failed=""; \
-	for step in signoff-uelzen_bin checks check-faults handoff handoff-fault; do \
+	for step in signoff-uelzen_bin_eco checks-eco check-faults-eco handoff-eco handoff-fault; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
@@ -198,7 +207,7 @@ check-flow: synth
 	for level in $(LEVELS); do python3 tests/flow/cell_mix.py $(BUILD)/$$level/synth/synth.v --max-slvt 35; done
 
 validate:
-	for file in $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level).limits.toml); do \
+	for file in $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level).limits.toml) signoff/uelzen_bin_eco.toml; do \
 		signoff validate $$file; \
 	done
 
@@ -211,7 +220,7 @@ CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
 CI_FLOORPLAN_FAULT ?= check-floorplan-fault-bin_slice
 CI_STEPS = validate model bench synth-bin_slice $(CI_PLACE) equivalence-bin_slice-placed \
 	synth-front_end synth-uelzen_bin early $(CI_FLOORPLAN_CHECK) $(CI_FLOORPLAN_FAULT) \
-	check-units check-units-fault check-fe-drain check-fe-drain-fault
+	check-units check-units-fault check-fe-drain check-fe-drain-fault eco-bench
 
 ci:
 	@passed=0; failed=""; \

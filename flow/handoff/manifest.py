@@ -1,5 +1,6 @@
 """Writes the hand-off manifest: each file with its level, view, corner, mode,
-size and SHA-256, and the commit that it was built from."""
+size and SHA-256, the commit that it was built from, and where a top built by
+an ECO came from."""
 import csv
 import hashlib
 import pathlib
@@ -31,6 +32,7 @@ def describe(name):
 def main():
     folder = pathlib.Path(sys.argv[1])
     commit = sys.argv[2]
+    top_source = sys.argv[3] if len(sys.argv) > 3 else "layout flow"
     rows = []
     for path in sorted(folder.iterdir()):
         if path.name == "MANIFEST.csv":
@@ -41,10 +43,11 @@ def main():
         data = path.read_bytes()
         if not data:
             raise SystemExit(f"manifest: {path.name} is empty")
-        rows.append([path.name, level, view, corner, mode, len(data), hashlib.sha256(data).hexdigest(), commit])
+        source = top_source if level == "uelzen_bin" else "layout flow" if level != "project" else "-"
+        rows.append([path.name, level, view, corner, mode, len(data), hashlib.sha256(data).hexdigest(), commit, source])
     with open(folder / "MANIFEST.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["file", "level", "view", "corner", "mode", "bytes", "sha256", "commit"])
+        writer.writerow(["file", "level", "view", "corner", "mode", "bytes", "sha256", "commit", "source"])
         writer.writerows(rows)
     print(f"manifest: {len(rows)} files, commit {commit}")
 

@@ -28,19 +28,20 @@ rm -rf $1
 	grep -E 'PASS|FAIL|rror' $1/sim.log | head -n 12 || true
 endef
 
-RESET_UNKNOWN_INPUTS = $(CHECKS)/cells/cells.v $(RTL_uelzen_bin) tests/checks/reset_unknown_tb.sv
+RESET_UNKNOWN_RTL ?= $(RTL_uelzen_bin)
+RESET_UNKNOWN_INPUTS = $(CHECKS)/cells/cells.v $(RESET_UNKNOWN_RTL) tests/checks/reset_unknown_tb.sv
 
 check-reset-unknown: $(RESET_UNKNOWN_INPUTS)
-	$(call reset_unknown_run,$(CHECKS)/reset_unknown,$(RTL_uelzen_bin))
+	$(call reset_unknown_run,$(CHECKS)/reset_unknown,$(RESET_UNKNOWN_RTL))
 	test "$$(cat $(CHECKS)/reset_unknown/status)" = 0
 	grep -q '^PASS reset_unknown' $(CHECKS)/reset_unknown/sim.log
 
 # apb_pslverr without its reset must be caught
 check-reset-unknown-fault: $(RESET_UNKNOWN_INPUTS) tests/checks/break_reset_unknown.sed
 	mkdir -p $(CHECKS)/reset_unknown_fault_rtl
-	sed -f tests/checks/break_reset_unknown.sed rtl/top/apb_regs.v > $(CHECKS)/reset_unknown_fault_rtl/apb_regs.v
-	! cmp -s rtl/top/apb_regs.v $(CHECKS)/reset_unknown_fault_rtl/apb_regs.v
-	$(call reset_unknown_run,$(CHECKS)/reset_unknown_fault,$(filter-out rtl/top/apb_regs.v,$(RTL_uelzen_bin)) $(CHECKS)/reset_unknown_fault_rtl/apb_regs.v)
+	sed -f tests/checks/break_reset_unknown.sed $(filter %/apb_regs.v,$(RESET_UNKNOWN_RTL)) > $(CHECKS)/reset_unknown_fault_rtl/apb_regs.v
+	! cmp -s $(filter %/apb_regs.v,$(RESET_UNKNOWN_RTL)) $(CHECKS)/reset_unknown_fault_rtl/apb_regs.v
+	$(call reset_unknown_run,$(CHECKS)/reset_unknown_fault,$(filter-out %/apb_regs.v,$(RESET_UNKNOWN_RTL)) $(CHECKS)/reset_unknown_fault_rtl/apb_regs.v)
 	test "$$(cat $(CHECKS)/reset_unknown_fault/status)" != 0
 	grep -q 'apb_pslverr is unknown' $(CHECKS)/reset_unknown_fault/sim.log
 	! grep -q '^PASS reset_unknown' $(CHECKS)/reset_unknown_fault/sim.log
@@ -158,12 +159,15 @@ IR_ACTIVITY ?= 0.2
 IR_LAYOUT_bin_slice ?= $(BUILD)/bin_slice/final.def
 IR_LAYOUT_front_end ?= $(BUILD)/front_end/final.def
 IR_LAYOUT_uelzen_bin ?= $(BUILD)/uelzen_bin/final.def
+IR_SPEF_bin_slice ?= $(BUILD)/bin_slice/final.spef
+IR_SPEF_front_end ?= $(BUILD)/front_end/final.spef
+IR_SPEF_uelzen_bin ?= $(BUILD)/uelzen_bin/final.spef
 
 # $(call ir_drop,LEVEL,LAYOUT,FOLDER,LOG[,SETTINGS])
 define ir_drop
 mkdir -p $3
 	rm -f $4
-	$(call pnr_env,$1) CORNERS=typical DATABASE=$2 SPEF=$(BUILD)/$1/final.spef WORK=$3 ACTIVITY=$(IR_ACTIVITY) $5 \
+	$(call pnr_env,$1) CORNERS=typical DATABASE=$2 SPEF=$(IR_SPEF_$1) WORK=$3 ACTIVITY=$(IR_ACTIVITY) $5 \
 	    $(call layout_run,$4,tests/checks/ir_drop.tcl) > /dev/null 2>&1 || true
 	grep -E '^(PASS|FAIL|INFO) ' $4 || { echo "FAIL ir_drop $1: no result in $4"; tail -n 5 $4; }
 endef
