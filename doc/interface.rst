@@ -25,7 +25,8 @@ Clocks and resets
      - Core clock, 0.938 ns in functional mode, 10 ns in shift mode.
    * - ``pclk``
      - top
-     - APB clock, 5 ns, asynchronous to ``clk``.
+     - APB clock, 5 ns in functional mode, 10 ns in shift mode,
+       asynchronous to ``clk``.
    * - ``rst_n``
      - all
      - Core reset, active low. Asynchronous at the top pin. At a partition
@@ -438,7 +439,8 @@ Requests that meet
        ``apb_pslverr`` and changes nothing.
    * - APB read of core status
      - Returns a copy of the core state taken at most 16 ``pclk`` cycles
-       earlier.
+       earlier. After either reset it returns the reset values until the
+       first status transfer after the reset arrives (see `Registers`_).
 
 Registers
 ---------
@@ -446,7 +448,9 @@ Registers
 32-bit registers in the ``pclk`` domain, at word addresses. An access to an
 address not listed ends with ``apb_pslverr``, reads 0 and has no effect.
 Reserved bits read 0. A write to a read-only register is ignored and ends
-without error. APB transfers have no wait states except on ``CMD`` writes.
+without error. APB transfers have no wait states except on ``CMD`` writes
+and on an access held after an APB reset (see `Resets of one domain`_).
+Reserved bits must be written as 0.
 
 .. list-table::
    :header-rows: 1
@@ -535,10 +539,17 @@ without error. APB transfers have no wait states except on ``CMD`` writes.
    * - 6
      - DONE2
 
-``overflow`` and ``axi_error`` are cleared by an accepted start and are
-sticky until then. From the end of an accepted ``CMD`` write, ``STATUS``
-shows the new pass and the counters read 0. ``core_reset`` is 1 while the APB domain sees the core in
-reset. While it is 1 the core copies read as their reset values.
+``overflow`` and ``axi_error`` are cleared by an accepted start and by a
+core reset, and are sticky otherwise. From the end of an accepted ``CMD``
+write, ``STATUS`` shows the new pass, both flags read 0 and the counters
+read 0. A status transfer that arrives on the edge that ends the write is
+dropped, and so is the next one, because its snapshot may predate the
+start. ``core_reset`` is 1 while the APB domain sees the core in reset.
+While it is 1 the APB domain's copies of the core status are held at their
+reset values, and the next transfer after it carries a snapshot taken after
+the core's reset. After an APB reset the copies hold their reset values
+until the first transfer arrives, which carries a snapshot taken after the
+reset.
 
 Interrupt
 ~~~~~~~~~
@@ -561,28 +572,36 @@ In release 1.2, ``irq`` is registered on ``pclk`` from three causes:
      - ``IRQ_EN[2]``
      - ``STATUS.axi_error`` is 1
 
-On each ``pclk`` edge ``irq`` takes the OR of the enabled causes. Each cause
-is read from the same copy of the core status that ``STATUS`` returns, so a
-read of ``STATUS`` after ``irq`` rises shows the cause. ``irq`` falls when the
-next start is accepted (which clears both flags and leaves DONE), when the
-enable of every cause that holds is cleared, or when either reset is applied.
-Setting an enable while its cause holds raises ``irq`` one cycle after the
-write.
+``irq`` is a register in both releases. On each ``pclk`` edge it takes the
+OR of the enabled causes. Each cause is read from the same copy of the core
+status that ``STATUS`` returns, so a read of ``STATUS`` after ``irq`` rises
+shows the cause. ``irq`` falls one ``pclk`` edge after the end of the write
+that accepts the next start (which clears both flags and leaves DONE) or
+that clears the enable of every cause that holds, and when either reset is
+applied: from the fourth ``pclk`` edge after ``presetn`` falls, and from the
+seventh after ``rst_n`` falls. Setting an enable while its cause holds
+raises ``irq`` one edge after the write. In shift mode ``irq`` and
+``IRQ_EN`` carry scan data, so both resets must be applied after scan and
+before functional use.
 
 ``irq`` rises at most 16 ``pclk`` cycles after the ``clk`` edge at which the
-core sets a flag. The bound covers a status transfer that has just missed the
+core sets a flag or enters DONE1 or DONE2. The bound covers a status transfer that has just missed the
 flag, the first transfer after an accepted start (discarded, because its
 snapshot may predate the start), the transfer that carries the flag and the
 register, with one more cycle for each synchronizer. The core sets
 ``axi_error`` on the ``clk`` edge after the B handshake that carries an error
 response. It sets ``overflow`` on the tenth ``clk`` edge after the edge that
-accepts the record whose update is dropped, when that record meets no
-contention: the slice's status register, the top's status register and the
-flag follow the bank data of edge 7 (see `Latency`_).
+accepts the record whose update is dropped, when the update is in the
+record's first window and meets no contention (the record FIFO empty, and
+the lanes and banks idle): the slice's status register, the top's status
+register and the flag follow the bank data of edge 7 (see `Latency`_). An
+update in the record's window k comes k edges later.
 
-Release 1.1 has the pass done cause alone: ``irq`` = ``IRQ_EN[0]`` and (state
-is DONE1 or DONE2), and it falls when the next start is accepted, when
-``IRQ_EN[0]`` is cleared, or when either reset is applied.
+Release 1.1 has the pass done cause alone: ``irq`` is registered from
+``IRQ_EN[0]`` and (state is DONE1 or DONE2), and it falls when the next
+start is accepted, when ``IRQ_EN[0]`` is cleared, or when either reset is
+applied. A driver written for release 1.1 that sets reserved bits of
+``IRQ_EN`` enables the new causes in release 1.2.
 
 Resets of one domain
 --------------------
@@ -603,8 +622,11 @@ reset, so a reset of one domain alone neither replays nor invents a command.
      - The running pass is abandoned, state returns to IDLE, and the core
        copies of the settings are cleared. The AXI master drops its valids
        (the fabric's port is reset with it). ``prim_ready`` is low. APB
-       registers keep their values. A ``CMD`` write that is waiting or
-       arrives during the reset ends with ``apb_pslverr``. A write whose
+       registers keep their values. The core's ``overflow`` and
+       ``axi_error`` clear, and the APB domain's status copies are held at
+       their reset values while ``core_reset`` reads 1, so no cause of
+       ``irq`` holds. A ``CMD`` write that is waiting, or whose setup phase
+       comes while ``core_reset`` reads 1, ends with ``apb_pslverr``. A write whose
        command the core accepted just before the reset reached it may end
        with OKAY or ``apb_pslverr``, and the reset abandons that pass either
        way. Reads work.

@@ -505,3 +505,95 @@ therefore constrained with an input delay of 65% of the period (610 ps) and a
 partition output with an output delay of 65%. Flat timing with extracted
 parasitics across both levels reports each partition port's arrival against
 its budget in all four slice places.
+
+Release 1.2 interrupt ECO
+-------------------------
+
+Release 1.2 adds the overflow and AXI error causes of ``irq`` (see the
+interface specification, Interrupt) as a functional ECO on release 1.1's
+routed top. The partitions, the top's pins, outline, placement and clock tree
+stay those of release 1.1. Release 1.1's RTL, bench, constraints and flow
+scripts are unchanged, so ``make`` still builds its databases, and the ECO
+starts only where the final DEFs of all three levels have release 1.1's
+SHA-256. The layout runs repeat exactly at their pinned thread count (four),
+so the rebuilt DEFs match.
+
+The RTL change is confined to ``apb_regs``. Two enable flops in the ``pclk``
+domain, reset by the APB reset, give ``IRQ_EN[2:1]``, and the next state of
+``irq`` ORs the three causes, each read from the status copies that
+``STATUS`` returns. The flop of ``IRQ_EN[0]`` keeps its name, so every
+register of release 1.1 is found again by name. The change and the bench's
+tests stand as patches in ``eco/``, which ``make`` applies to a copy.
+
+.. list-table:: ECO steps
+   :header-rows: 1
+
+   * - Step
+     - What is done
+   * - Synthesis
+     - The patched RTL is synthesized with release 1.1's script and
+       settings. The result is the reference of the ECO's equivalence check.
+   * - Comparison
+     - The routed netlist of release 1.1 and the new netlist share the names
+       of registers, ports and partition pins. Every register input, output
+       port and partition input is simulated on 8,192 random patterns of
+       these common leaves. A point is changed where its patterns differ or
+       where its new cone reads a new register (a rare select, such as one
+       register address, can escape random patterns).
+   * - Patch
+     - The new cone of each changed point is copied down to the first net
+       that the routed netlist already has with the same structure (the same
+       cell functions on the same inputs, with buffers looked through, and a
+       port's buffered copy in place of the port's own net). The old cone
+       that nothing else reads is removed. New flops are scan flops of the
+       same drive and Vt on the ``pclk`` leaf net and scan enable net of the
+       flop of ``IRQ_EN[0]``, so no clock tree cell changes.
+   * - Placement
+     - Each new cell goes to the mean position of the cells it connects to
+       (clock nets and nets of over 40 loads left out), into the nearest run
+       of filler cells in a row that is as wide as itself. No start cell
+       moves. The gaps that the runs leave are filled with filler cells at
+       the end. The flow has no metal fill.
+   * - Scan
+     - The new flops, taken in name order, each join the ``pclk`` chain
+       (chain 24) after the chain's flop nearest to it. The chain grows
+       from 296 to 298 flops, and its patterns must be made again from the
+       ECO's netlist.
+   * - Repair
+     - Every start cell and every net that the patch leaves alone are held.
+       Design rules, then hold and setup in ``func`` with the top's margins,
+       then hold in ``shift``, are repaired on the patch alone.
+   * - Routing
+     - The wires of every net whose pins changed are removed, and the
+       incremental global route and the detailed router route them again.
+       The router may also move neighbours' wires. Fill follows.
+
+Points whose structure differs but whose patterns agree keep release 1.1's
+logic. They come from resynthesis (about 2,500 points). Sign-off proves the
+whole ECO netlist register by register against the new synthesis (equiv)
+and against the patched RTL (rtl), so a difference that the patterns
+missed, or a fault of the new synthesis, fails there. The reference model
+carries no interrupt, so it needs no patch.
+
+The ECO has its own sign-off configuration with the top's limits, a
+``[frozen]`` table whose start is release 1.1's final DEF and which keeps
+ports, pins, pin order, outline, placement and clock tree, and its own
+targets: at most 100 cells added (logic, flops and repair buffers; fillers
+are not counted), no start cell moved or resized, and the cells removed
+and the nets routed again recorded. The frozen check judges no filler. The
+exceptions are the cells of the old cones and the two new sinks, which
+join the ``pclk`` leaf net and the scan enable net of the flop of
+``IRQ_EN[0]``. Those two nets are routed again with their own routing
+rules. The new logic is in the ``pclk`` domain (5 ns),
+and the new flops take their data from the APB write data and their enables,
+so setup has nanoseconds to spare and hold needs a few buffers at the fast
+corner. ``make signoff`` signs off release 1.1's three levels, then the ECO,
+and runs every own check on the ECO's top. Its hand-off views are the ECO's
+top with release 1.1's partitions. The top's GDS, netlist, parasitics and
+Liberty views change; its LEF and constraints and every partition view stay
+those of release 1.1.
+
+Sign-off's DRC of the top runs the deck on a sample of windows, and the few
+windows that the ECO touches may fall outside it. The router's own check of
+the routed layout and sign-off's routing check cover the whole die, and the
+run record states which touched windows the deck's samples covered.
