@@ -59,7 +59,7 @@
      bit traffic_expected = 0;
      bit core_reset_seen = 0;
      bit apb_reset_seen = 0;
-@@ -204,6 +204,15 @@
+@@ -204,6 +204,16 @@
      int irq_rises = 0;
      logic irq_before = 0;
      int irq_enable_edges = 0;
@@ -72,10 +72,21 @@
 +    int core_reset_falls = 0;
 +    real start_end_time = 0.0;
 +    bit start_check_due = 0;
++    real clear_end_time = 0.0;
  
      // core reset and idle checks
      always @(posedge clk) begin
-@@ -273,13 +282,41 @@
+@@ -253,6 +263,9 @@
+             irq_enable = 0;
+             irq_enable_edges = 0;
+         end else begin
++            // a reset that ended right after its fourth edge has still acted
++            if (apb_reset_edges == APB_RESET_GRACE)
++                apb_reset_seen = 1;
+             apb_reset_edges = 0;
+             irq_enable_edges++;
+         end
+@@ -273,13 +286,44 @@
          end
          if (core_reset_pclk_edges > 6 && irq !== 1'b0)
              fail("irq high in core reset");
@@ -88,17 +99,20 @@
              irq_rises++;
          irq_before = irq;
 +
-+        // the edge after the one that ends an accepted start must already see irq low
++        // the edge after the one that ends an accepted start must already see irq low, and no
++        // cause can hold again before the clear sweep of pass one has ended
 +        if (start_check_due && $realtime > start_end_time + 7.5) begin
 +            start_check_due = 0;
 +            if (irq !== 1'b0)
 +                fail("irq high one pclk cycle after a start was accepted");
++        end else if ($realtime > start_end_time + 7.5 && $realtime < clear_end_time && irq === 1'b1) begin
++            fail("irq high in the clear sweep of pass one");
 +        end
      end
  
 +    // every rise must be followed by a STATUS read that shows its cause
 +    always @(posedge irq)
-+        if (irq === 1'b1) begin
++        if (irq === 1'b1 && apb_reset_seen && presetn === 1'b1) begin
 +            if (irq_rise_unread)
 +                fail($sformatf("irq rose again before a STATUS read followed its rise at %0.3f ns", irq_rise_time));
 +            irq_rise_unread = 1;
@@ -118,7 +132,7 @@
      // watchdog
      real watchdog_ns = 150000.0;
  
-@@ -309,7 +346,7 @@
+@@ -309,7 +353,7 @@
          if (error != expect_error)
              fail($sformatf("APB write %08h to %03h: pslverr %0b, expected %0b", data, address, error, expect_error));
          if (address == REG_IRQ_EN && !error) begin
@@ -127,7 +141,7 @@
              irq_enable_edges = 0;
          end
      endtask
-@@ -350,8 +387,21 @@
+@@ -350,8 +394,21 @@
          check_addresses(list, table_start);
      endtask
  
@@ -149,7 +163,7 @@
          reg_read(REG_STATUS, status);
          state = int'(status[2:0]);
          overflow = status[4];
-@@ -359,6 +409,16 @@
+@@ -359,6 +416,16 @@
          core_reset = status[8];
          if ((status & ~32'h0000_0137) != 0)
              fail($sformatf("STATUS reserved bits set: %08h", status));
@@ -166,16 +180,18 @@
      endtask
  
      // wait until the APB side sees the core out of reset and idle
-@@ -482,6 +542,8 @@
+@@ -482,6 +549,10 @@
              link_open = 0;
              return;
          end
 +        start_end_time = $realtime;
 +        start_check_due = 1;
++        if (command == 1)
++            clear_end_time = start_end_time + CLEAR_CYCLES * period_ns;
  
          // the clear holds pass one back, so its counters and flags still read 0
          if (command == 1) begin
-@@ -524,7 +586,7 @@
+@@ -524,7 +595,7 @@
          waited = 0;
          polls = 0;
          last_state = pass_command == 1 ? STATE_PASS1 : STATE_PASS2;
@@ -184,7 +200,7 @@
              while (irq !== 1'b1 && waited < limit_pclk) begin
                  @(posedge pclk);
                  waited++;
-@@ -548,9 +610,9 @@
+@@ -548,9 +619,9 @@
          end
          traffic_expected = 0;
          repeat (20) @(posedge pclk);
@@ -196,7 +212,7 @@
              fail("irq high with IRQ_EN 0");
      endtask
  
-@@ -1217,6 +1279,63 @@
+@@ -1217,6 +1288,63 @@
          random_boxes(120, 32'hc200_0000, 5, next);
          run_frame(next, next);
          test_mode_frame();
@@ -260,7 +276,7 @@
      endtask
  
      // in test_mode the pins drive the internal resets without synchronizers
-@@ -1242,6 +1361,7 @@
+@@ -1242,6 +1370,7 @@
          repeat (4) @(posedge pclk);
          if (irq !== 1'b1)
              fail("irq low in DONE2 with IRQ_EN set in test_mode");
@@ -268,7 +284,7 @@
          @(posedge pclk);
          #1.1 presetn = 0;
          @(posedge pclk);
-@@ -1365,10 +1485,118 @@
+@@ -1365,10 +1494,118 @@
          repeat (4) @(posedge pclk);
          if (irq !== 1'b1)
              fail("irq low in DONE2 with IRQ_EN set");
@@ -387,7 +403,7 @@
      endtask
  
      // back-pressure and error responses
-@@ -1392,6 +1620,166 @@
+@@ -1392,6 +1629,166 @@
          run_frame(pass1, pass2);
          if (error_responses == 0)
              fail("no error response was given in the last pass");
@@ -554,7 +570,7 @@
      endtask
  
      // overflow and unwritten entries
-@@ -1417,6 +1805,22 @@
+@@ -1417,6 +1814,22 @@
          run_frame(pass1, pass2);
          if (dropped_updates == 0)
              fail("the overflow stream dropped nothing");
@@ -577,7 +593,7 @@
      endtask
  
      // register rules and refused commands
-@@ -1438,7 +1842,14 @@
+@@ -1438,7 +1851,14 @@
          reg_write(REG_TABLE_HI, 32'h0000_0abc);
          reg_expect(REG_TABLE_HI, 32'h0000_00bc, "TABLE_ADDR_HI");
          reg_write(REG_IRQ_EN, 32'hffff_ffff);
@@ -593,7 +609,7 @@
          reg_write(REG_IRQ_EN, 0);
          reg_write(REG_CMD, 0, 1);
          reg_write(REG_CMD, 3, 1);
-@@ -1458,7 +1869,9 @@
+@@ -1458,7 +1878,9 @@
          bit accepted;
          check_registers();
          program_addresses(40'h01_0000_0000, 40'h01_0010_0000);
@@ -604,7 +620,7 @@
          run_case("same_tile_burst");
  
          id = 32'h5a00_0000;
-@@ -1734,6 +2147,8 @@
+@@ -1734,6 +2156,8 @@
              default: fail($sformatf("no run named %s", test_name));
          endcase
          repeat (10) @(posedge pclk);
