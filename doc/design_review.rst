@@ -9,7 +9,10 @@ of the plan and were fixed in the specification. R16 was found by the top's
 first global route and changed the floorplan. R17 to R22 are from the review
 of the smaller outline of release 1.1 (sections Floorplan and Die), by a
 reviewer who read only the requirements and the revised plan, and from the
-flat timing of its first routed top.
+flat timing of its first routed top. R23 to R33 are from the review of the
+release 1.2 interrupt ECO, by a reviewer who read only the requirements, the
+changed sections of the interface specification and the plan's section on
+the ECO.
 
 The last column names the testbench run (``+test=`` name), assertion or
 layout run that covers the finding.
@@ -244,6 +247,115 @@ layout run that covers the finding.
        and 14.2 ps (FF) once the stations had moved.
      - flat timing at SS and FF with the port table (run record
        ``top_outline``)
+   * - R23
+     - A core reset while ``irq`` is high on the overflow flag: if the
+       status copies were only masked while ``core_reset`` is 1, or the
+       flags survived the core reset, the old DONE2 and ``overflow`` would
+       raise ``irq`` again once the reset has ended.
+     - serious
+     - The specification now states that a core reset clears both flags,
+       that the APB domain's copies are held at their reset values while
+       ``core_reset`` reads 1, and that the next transfer carries a
+       snapshot taken after the reset. The design already did so.
+     - ``core_reset``: a core reset in mid-traffic with the overflow flag
+       and its enable set; ``irq`` falls, stays low, and ``STATUS`` shows
+       no flag
+   * - R24
+     - The fall of ``irq`` after ``rst_n`` falls had no bound, and the
+       outcome of a ``CMD`` write just after the core reset ends was not
+       stated.
+     - serious
+     - ``irq`` is low from the seventh ``pclk`` edge after ``rst_n``
+       falls, and a ``CMD`` write whose setup phase comes while
+       ``core_reset`` reads 1 ends with ``apb_pslverr``.
+     - the bench's monitor (``irq`` low after six ``pclk`` edges of core
+       reset, in every run); ``core_reset``: an access in the first cycle
+       after the reset
+   * - R25
+     - After an APB reset in pass two, ``STATUS`` reads IDLE until the
+       first status transfer arrives, against "a copy taken at most 16
+       cycles earlier"; a snapshot from before the reset could arrive
+       after it.
+     - serious
+     - The specification states that after either reset the copies hold
+       their reset values until the first transfer after the reset, which
+       carries a snapshot taken after it. A transfer in flight during an
+       APB reset is absorbed by the receiver.
+     - ``apb_reset``: an APB reset in mid-traffic with the overflow flag
+       and its enable set, and an access in the first cycle after it
+   * - R26
+     - A status transfer that arrives on the edge that accepts a start
+       could leave the old DONE in the copy and keep ``irq`` high.
+     - serious
+     - The start wins on that edge, the transfer is dropped, and the next
+       one is discarded; the specification says so.
+     - every start in every run, at drifting phases of the two clocks,
+       with the bench's check that ``irq`` is low on the edge after the
+       one that ends an accepted start
+   * - R27
+     - The overflow flag's timing ("ninth edge") held for a record's first
+       window only and could not be seen at the ports.
+     - serious
+     - Measured in simulation, the flag is set on the tenth edge for an
+       update in the first window, and k edges later in window k. The
+       specification gives that, and the bench holds ``irq`` to the
+       16-cycle bound from what the ports show: the record's acceptance
+       and the B handshake.
+     - ``overflow`` and ``axi_stress``: the bound from the port event, with
+       the delays printed
+   * - R28
+     - Nothing seemed to prove the new synthesis against the patched RTL,
+       so a synthesis fault would be copied into the patch and proved.
+     - serious
+     - Sign-off's rtl check proves the ECO's final netlist against the
+       patched RTL, and its equiv check against the new synthesis, both
+       register by register. The plan says so.
+     - the ECO's sign-off, equiv and rtl
+   * - R29
+     - The top's DRC runs the deck on a sample of windows and may miss the
+       few that the ECO touches.
+     - serious
+     - The router's check and sign-off's routing check cover the whole
+       die; the run record lists the windows that the ECO touches and
+       which of them the deck's samples covered.
+     - the ECO's sign-off drc and routing; run record ``release_1_2``
+   * - R30
+     - The frozen table named neither the fillers that give way nor the
+       clock and scan enable nets that gain the new flops, and moved or
+       resized start cells were only recorded.
+     - serious
+     - Sign-off judges no filler; the new sinks are the clock tree's
+       exceptions, and the two nets are routed again with their own rules;
+       the ECO's goals now hold moved and resized start cells at 0.
+     - the ECO's sign-off, frozen and goals
+   * - R31
+     - Only the top's DEF was tied to release 1.1, so a partition rebuilt
+       differently would pass as release 1.1's, and the views that change
+       were not named.
+     - serious
+     - The ECO starts only where all three final DEFs have release 1.1's
+       SHA-256. The plan and the integration notes name the views that
+       change (the top's GDS, netlist, parasitics and Liberty) and those
+       that stay.
+     - ``eco-start`` in ``make signoff``; the hand-off manifest
+   * - R32
+     - The order of the new flops in the chain and the nets that set a new
+       cell's place were not stated, and chain 24's patterns change.
+     - minor
+     - The new flops join in name order after their nearest member; clock
+       nets and nets of over 40 loads are left out of the mean position;
+       the integration notes say that chain 24's patterns must be made
+       again.
+     - the scan shift check on the ECO's top (chain 24, 298 flops)
+   * - R33
+     - Wording: the fall of ``irq`` on a start or a cleared enable, the
+       flags after a start, ``pclk`` in shift mode, scan data in ``irq``
+       and ``IRQ_EN``, ``irq`` as a register in release 1.1, reserved bits,
+       the access held after an APB reset, a repeatable rebuild, the
+       reference model and metal fill.
+     - minor
+     - Each is stated in the specification or the plan.
+     - none needed
 
 The review also found sound: every full window gives each
 slice two updates in different banks, halves and lanes; one forward covers
@@ -259,3 +371,13 @@ split of a cycle; the 0.024 um offset that puts a Y-mirrored copy's M5 pins on
 the tracks. It noted that the smaller die has 35 bump sites against 48, so
 release 1.0's IR figures could not carry over and the drop had to be analysed
 again (run record ``release_1_1``).
+
+The review of the ECO found sound: the 16-cycle bound with two- or
+three-flop synchronizers (about 11.5 and 14.9 cycles in series); one
+discarded transfer after a start; ``irq`` in normal operation and after its
+enable is set; the new logic in the ``pclk`` domain alone, with no new
+crossing and no lockup latch; the comparison's rule for changed points in
+this change, where every changed input reads a new register; and the ECO's
+rules of the requirements (unchanged RTL and scripts, patches in
+``eco/``, its own configuration with the same limits, a frozen table and
+targets).

@@ -575,12 +575,12 @@ In release 1.2, ``irq`` is registered on ``pclk`` from three causes:
 ``irq`` is a register in both releases. On each ``pclk`` edge it takes the
 OR of the enabled causes. Each cause is read from the same copy of the core
 status that ``STATUS`` returns, so a read of ``STATUS`` after ``irq`` rises
-shows the cause. ``irq`` falls one ``pclk`` edge after the end of the write
-that accepts the next start (which clears both flags and leaves DONE) or
-that clears the enable of every cause that holds, and when either reset is
-applied: from the fourth ``pclk`` edge after ``presetn`` falls, and from the
-seventh after ``rst_n`` falls. Setting an enable while its cause holds
-raises ``irq`` one edge after the write. In shift mode ``irq`` and
+shows the cause. ``irq`` falls on the ``pclk`` edge that ends the write that
+accepts the next start (which clears both flags and leaves DONE), or the
+write that clears the enable of every cause that holds, and when either
+reset is applied: from the fourth ``pclk`` edge after ``presetn`` falls, and
+from the seventh after ``rst_n`` falls. Setting an enable while its cause
+holds raises ``irq`` on the edge that ends the write. In shift mode ``irq`` and
 ``IRQ_EN`` carry scan data, so both resets must be applied after scan and
 before functional use.
 

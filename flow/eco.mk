@@ -143,3 +143,10 @@ handoff-eco: $(ECO_HANDOFF_VIEWS) flow/handoff/manifest.py $(HANDOFF_READBACK)
 	@echo "hand-off views of the ECO in $(HANDOFF), read back"
 
 .PHONY: eco-start checks-eco check-faults-eco handoff-eco
+
+# tables of the integration notes from the ECO's top and its checks
+integration-tables-eco: $(INTEGRATION_INPUTS) $(ECO)/final.def $(ECO)/scan_chains.tsv
+	python3 flow/top/integration_tables.py --top-def $(ECO)/final.def --top-chains $(ECO)/scan_chains.tsv \
+	    --output doc/integration_tables.rst
+
+.PHONY: integration-tables-eco
