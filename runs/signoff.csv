@@ -54,3 +54,22 @@ uelzen_bin,setup_slack_ns,0.059306
 uelzen_bin,synth_cells,12313
 uelzen_bin,timed_endpoints,25960
 uelzen_bin,wire_length_um,253845
+uelzen_bin_eco,bench_id_latency_cycles,9
+uelzen_bin_eco,bench_many_lines_latency_cycles,9
+uelzen_bin_eco,bench_pass1_updates_per_cycle,8
+uelzen_bin_eco,bench_pass2_updates_per_cycle,8
+uelzen_bin_eco,bench_screen_updates_per_cycle,2.69
+uelzen_bin_eco,bench_updates_per_cycle,8
+uelzen_bin_eco,cell_area_um2,3635.97
+uelzen_bin_eco,core_area_um2,57274.9
+uelzen_bin_eco,die_area_um2,58320
+uelzen_bin_eco,excepted_endpoints,1344
+uelzen_bin_eco,exceptions,13
+uelzen_bin_eco,hold_slack_ns,0.01435
+uelzen_bin_eco,max_delays_ns,10.938
+uelzen_bin_eco,period_ns,0.938
+uelzen_bin_eco,power_mw,268.8
+uelzen_bin_eco,setup_slack_ns,0.059315
+uelzen_bin_eco,synth_cells,12337
+uelzen_bin_eco,timed_endpoints,25970
+uelzen_bin_eco,wire_length_um,254100
