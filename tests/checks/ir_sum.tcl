@@ -92,6 +92,16 @@ proc level_of {report} {
     return [file tail [file dirname $report]]
 }
 
+# The own estimate is kept by design top, which a report names; its folder
+# follows the configuration, and an ECO's is not the level's name.
+proc top_of {report} {
+    set data [read_report $report]
+    if {![dict exists $data top]} {
+        error "$report names no top"
+    }
+    return [dict get $data top]
+}
+
 # the top's drop must carry every partition copy's current
 if {$copies eq {}} {
     lappend problems "no -copies given"
@@ -173,12 +183,12 @@ dict for {rail top_figures} $top_drops {
 set estimate_line {}
 if {$crosscheck ne {}} {
     if {[catch {
-        set top_estimate [estimate_drops [level_of $top_report]]
+        set top_estimate [estimate_drops [top_of $top_report]]
         set sums {}
         dict for {rail drop} $top_estimate {
             set worst 0.0
             foreach report $partition_reports {
-                set estimate [estimate_drops [level_of $report]]
+                set estimate [estimate_drops [top_of $report]]
                 if {[dict exists $estimate $rail] && [dict get $estimate $rail] > $worst} {
                     set worst [dict get $estimate $rail]
                 }
