@@ -12,10 +12,29 @@ netlists and extracted parasitics of every level, the constraints of both
 modes and a manifest with checksums.
 
 Every figure below names the run that made it. The layouts are those of
-release 1.1, built by ``make signoff`` from a clean checkout and recorded
-in the run record ``release_1_1``. Timing figures rest on SRAM views that
-are typical only, so they are estimates, and so are the power and IR-drop
-figures.
+release 1.2: the partitions of release 1.1 and the top of release 1.1 with
+the interrupt ECO, built by ``make signoff`` from a clean checkout and
+recorded in the run record ``release_1_2``. Timing figures rest on SRAM
+views that are typical only, so they are estimates, and so are the power
+and IR-drop figures.
+
+Release 1.2
+-----------
+
+Release 1.2 adds two causes of ``irq``: ``IRQ_EN[1]`` enables it on
+``STATUS.overflow`` and ``IRQ_EN[2]`` on ``STATUS.axi_error``, both reset
+to 0 (interface specification, sections Registers and Interrupt). Both
+flags stay set until the next start, so a handler clears the interrupt by
+clearing the enable or by starting a pass. A driver written for release 1.1
+must write the reserved bits of ``IRQ_EN`` as 0, or it enables the new
+causes. Software can tell the releases apart by writing ``IRQ_EN`` with 7
+and reading it back (7 in release 1.2, 1 in release 1.1).
+
+The pins, the outline, the LEF abstract and the constraints are those of
+release 1.1, and so is every view of the partitions. The top's GDS,
+netlist, parasitics and Liberty views change. Chain 24 holds the two new
+flops (298 flops against 296) in a new order, so its scan patterns must be
+made again from the release 1.2 netlist.
 
 Outline and orientation
 -----------------------
@@ -46,7 +65,7 @@ north edge. The layout holds a placement blockage and routing blockages on
 M1 to M7 there, so no cell and no signal wire of the block lies inside.
 Only the block's M8 and M9 power straps cross it. The project's floorplan
 check of the final layout found 0 cells and 0 wires on M1 to M7 in the
-keep-out (run record ``release_1_1``).
+keep-out (run record ``release_1_2``).
 
 The LEF abstract leaves the keep-out open on every layer below M8, so the
 chip can place the monitor there and route to it on M1 to M7. M8 and M9
@@ -102,7 +121,7 @@ long. The project's own check adds the top's drop and the worst partition's
 on each rail. The SRAM views are typical only, so these figures are
 estimates.
 
-.. list-table:: Static IR drop and power from sign-off at 0.7 V (run record ``release_1_1``)
+.. list-table:: Static IR drop and power from sign-off at 0.7 V (run record ``release_1_2``)
    :header-rows: 1
 
    * - Rail
@@ -164,7 +183,7 @@ is 28 ps and hold uncertainty 8 ps for every clock in both modes. The core
 tree feeds every register of the top and of the partitions from ``clk``,
 with a skew of 56.0 ps at SS and 29.6 ps at FF across both levels in the
 flat timing of the final layouts (``check-flat-timing``, run record
-``release_1_1``). The same run found the clock at the core registers 266
+``release_1_2``). The same run found the clock at the core registers 266
 to 322 ps after the ``clk`` pin at SS and 164 to 193 ps at FF. These figures
 are estimates.
 
@@ -240,7 +259,7 @@ The longest chain has 1,510 flops, so one load takes 1,510 shift cycles,
 levels' chain records, and matches the project's scan shift simulation of
 the final layouts, in which all 25 chains shifted 96 bits with these
 lengths and inversions (``check-scan-uelzen_bin``, run record
-``release_1_1``).
+``release_1_2``).
 
 Port timing
 -----------
@@ -299,17 +318,17 @@ with the same drivers and loads.
      - Run
    * - Setup slack at SS, flat across both levels
      - +49.0 ps
-     - ``check-flat-timing``, ``release_1_1``
+     - ``check-flat-timing``, ``release_1_2``
    * - Hold slack, flat, at SS and FF
      - +32.1 ps and +10.1 ps
-     - ``check-flat-timing``, ``release_1_1``
+     - ``check-flat-timing``, ``release_1_2``
    * - Setup slack at SS, sign-off of the top with the partitions by their
        Liberty views
      - +59.3 ps
-     - ``release_1_1``
+     - ``release_1_2``
    * - Hold slack at FF, sign-off of the top
      - +14.4 ps
-     - ``release_1_1``
+     - ``release_1_2``
 
 Partition budgets
 -----------------
@@ -335,7 +354,7 @@ edge, and the slices' ``evict_ready``, which reaches the handshake flops
 without a register.
 
 These figures come from ``check-flat-timing`` in the run record
-``release_1_1``, which wrote the port tables. They are estimates.
+``release_1_2``, which wrote the port tables. They are estimates.
 
 .. include:: integration_tables.rst
    :start-after: .. part: bin_slice budgets

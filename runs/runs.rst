@@ -293,3 +293,27 @@ commit.
      - 0
      - 3,656, 473, 3,633 (sign-off); top die 58,320 um2
      - ``release_1_1``
+   * - interrupt ECO on release 1.1's routed top, first sign-off
+     - ``uelzen_bin_eco``
+     - ECO stage on the routed top, sign-off but for the bench checks;
+       ``electrical`` failed on six ports that fed new cells beside their
+       buffers
+     - +59.3 (sign-off)
+     - 0
+     - +14.4 (FF, sign-off)
+     - incremental route, 0 router violations
+     - not run
+     - 3,636 (sign-off); 37 cells added, 10 removed
+     - ``release_1_2``
+   * - release 1.2, clean build of ``e8dbfcc``
+     - all three and the ECO
+     - release 1.1's levels and the ECO to GDS, whole sign-off PASS at
+       every level and on the ECO's configuration with the lock check, then
+       ``--release`` PASS on all four
+     - +33.9, +50.9, +59.3, +59.3 (sign-off)
+     - 0
+     - +9.8, +10.0, +14.4, +14.4 (FF, sign-off)
+     - ECO: 0 router violations
+     - 0
+     - 3,656, 473, 3,633, 3,636 (sign-off); 34 cells added, 10 removed
+     - ``release_1_2``

@@ -102,6 +102,7 @@ def main():
           f"{files} sampled window files over {len(sampled)} windows")
     print(f"changed: {changed_nets} nets, {len(touched)} windows touched "
           f"({sum('cell' in kinds for kinds in touched.values())} with changed cells)")
+    print("touched: " + " ".join(f"{c},{r} ({'+'.join(sorted(touched[(c, r)]))})" for c, r in sorted(touched)))
     print(f"covered: {len(covered)} of {len(touched)}: " + " ".join(f"{c},{r}" for c, r in covered))
     print(f"not covered: {len(missed)}: " + " ".join(f"{c},{r}" for c, r in missed))
 
