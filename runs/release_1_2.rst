@@ -80,7 +80,19 @@ release stands on the build of ``e8dbfcc`` with that check rerun.
 Release runs
 ------------
 
-@RELEASE_LINES@
+``signoff run --release`` then ran on all four configurations of that
+build, one at a time, each in a folder of its own, with the checks script
+of ``fbd8710`` in the checkout (sign-off reads none of the project's own
+check scripts)::
+
+    SIGNOFF PASS front_end: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bin_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS uelzen_bin: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS uelzen_bin_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Short excerpts of these four reports stand in ``signoff/reports/``. CI
+passed from a fresh clone of ``1360f85`` with an empty home (16 steps,
+the ECO's bench among them, 12 minutes on four cores).
 
 Release 1.1 against 1.2
 -----------------------

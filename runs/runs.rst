@@ -309,7 +309,8 @@ commit.
      - all three and the ECO
      - release 1.1's levels and the ECO to GDS, whole sign-off PASS at
        every level and on the ECO's configuration with the lock check, then
-       ``--release`` PASS on all four
+       ``--release`` PASS on all four; own checks passed but the summed IR
+       check, fixed in ``fbd8710`` and passed on the same build
      - +33.9, +50.9, +59.3, +59.3 (sign-off)
      - 0
      - +9.8, +10.0, +14.4, +14.4 (FF, sign-off)
