@@ -235,7 +235,10 @@ check-ir-sum-fault:
 	! $(IR_SUM) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_no_current/$(level)/report.json) \
 	    | tee $(CHECKS)/ir_sum_no_current.log
 	grep -q "^FAIL ir_sum: the top's drop carries 0.00 mW of blocks" $(CHECKS)/ir_sum_no_current.log
-	@echo "the check caught a summed drop over the limit, a sum over the limit at 0.63 V, a missing report, and a top drop without the partitions' current"
+	! $(IR_SUM) -crosscheck $(IR_DIR) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_over/$(level)/report.json) \
+	    | tee $(CHECKS)/ir_sum_no_top.log
+	grep -q '^FAIL ir_sum: .*cross-check: .*names no top' $(CHECKS)/ir_sum_no_top.log
+	@echo "the check caught a summed drop over the limit, a sum over the limit at 0.63 V, a missing report, a top drop without the partitions' current, and a report that names no top for the own estimate"
 
 .PHONY: check-ir-sum check-ir-sum-fault
 
