@@ -207,20 +207,22 @@ DRC of the touched windows
 
 The clean build's sign-off ran the top's DRC with the default draw. On the
 working build, whose ECO top has the same final DEF, it also ran with seeds
-2 to 9. The nine draws of 119 of the 594 windows each cover 328 windows in
-all, and none found a violation. ``tests/flow/eco_drc_windows.py`` compares the
-ECO's final DEF with release 1.1's and lists the windows whose cells or
-wires changed::
+2 to 9. Each draw checks 119 of the 594 windows, and none of the nine found
+a violation. ``tests/flow/eco_drc_windows.py`` compares the ECO's final DEF
+with release 1.1's, lists the windows whose cells or wires changed, and
+places each drawn window by the median centre of its clip's layers; a place
+that two clips of one draw give is not counted::
 
+    die 27 x 22 windows of 10.000 x 9.818 um; 1071 sampled window files over 349 windows, 0 more placed ambiguously and not counted
     changed: 109 nets, 8 windows touched (4 with changed cells)
     touched: 13,2 (wire) 13,3 (wire) 13,4 (cell+wire) 14,0 (wire) 14,1 (wire) 14,2 (cell+wire) 14,3 (cell+wire) 14,4 (cell+wire)
-    covered: 7 of 8: 13,2 13,3 13,4 14,0 14,2 14,3 14,4
-    not covered: 1: 14,1
+    covered: 8 of 8: 13,2 13,3 13,4 14,0 14,1 14,2 14,3 14,4
 
-Every window with a changed cell was checked. Window 14,1 (x 140 to 150
-um, y 9.8 to 19.6 um), where only wires of the rerouted nets changed, fell
-in none of the nine draws, so the deck never ran on it; the router's check
-and sign-off's routing check found nothing there.
+The clean build's own draw covered 6 of the 8 (not 13,4 and 14,0). A first
+version of the script placed each clip by its smallest layer, which put
+nine clips of one draw in a neighbouring window and reported window 14,1 as
+never drawn; the median of the layers' centres gives 119 distinct windows
+for every draw but one, whose single clash is left uncounted.
 
 Not checked
 -----------

@@ -80,8 +80,10 @@ def main():
                 touched.setdefault(window(x, y), set()).add("wire")
 
     sampled = set()
+    ambiguous = set()
     files = 0
     for folder in args.drc:
+        drawn = {}
         for path in glob.glob(f"{folder}/window*.gds"):
             layout = db.Layout()
             layout.read(path)
@@ -90,16 +92,29 @@ def main():
                      and box.width() * layout.dbu < 2 * args.window_um and box.height() * layout.dbu < 2 * args.window_um]
             if not boxes:
                 raise SystemExit(f"{path}: no layer shows the window")
-            box = min(boxes, key=lambda item: item.width() * item.height())
-            sampled.add(window(box.center().x * layout.dbu * units, box.center().y * layout.dbu * units))
+            # The clip keeps whole cells and wires that cross its edges, and
+            # a few layers reach far out, so the window is taken at the
+            # median of the layers' centres.
+            xs = sorted(box.center().x * layout.dbu * units for box in boxes)
+            ys = sorted(box.center().y * layout.dbu * units for box in boxes)
+            place = window(xs[len(xs) // 2], ys[len(ys) // 2])
+            drawn[place] = drawn.get(place, 0) + 1
             files += 1
+        # Windows of one draw are distinct, so a place that two clips of a
+        # draw give is not counted as covered by that draw.
+        for place, count in drawn.items():
+            if count == 1:
+                sampled.add(place)
+            else:
+                ambiguous.add(place)
     if files == 0:
         raise SystemExit("no window GDS found in " + " ".join(args.drc))
 
     covered = sorted(set(touched) & sampled)
     missed = sorted(set(touched) - sampled)
     print(f"die {columns} x {rows} windows of {width / units:.3f} x {height / units:.3f} um; "
-          f"{files} sampled window files over {len(sampled)} windows")
+          f"{files} sampled window files over {len(sampled)} windows, "
+          f"{len(ambiguous - sampled)} more placed ambiguously and not counted")
     print(f"changed: {changed_nets} nets, {len(touched)} windows touched "
           f"({sum('cell' in kinds for kinds in touched.values())} with changed cells)")
     print("touched: " + " ".join(f"{c},{r} ({'+'.join(sorted(touched[(c, r)]))})" for c, r in sorted(touched)))
