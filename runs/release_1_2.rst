@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``e8dbfcc``. It adds the overflow and AXI error causes
+Release 1.2 is commit ``341a8e1``, tagged ``v1.2``. It adds the overflow and AXI error causes
 of ``irq`` (``IRQ_EN[2:1]``) as a functional ECO on release 1.1's routed top,
 as the design plan's section on the release 1.2 interrupt ECO describes.
 Release 1.1's RTL, bench, constraints and flow scripts are unchanged; the
@@ -73,25 +73,53 @@ other file. On the same build it then gave::
 
     PASS ir_sum: sign-off's drops VDD 1.013% (top 0.659% + front_end 0.354%), 7.09 mV, VSS 1.712% (top 1.293% + front_end 0.419%), 11.99 mV against 2.5% on every rail, and 15.75 mV (2.5% of 630 mV)
 
-and its fault run still caught all four broken inputs. A whole ``make
-signoff`` of ``fbd8710`` from a clean checkout has not run yet, so the
-release stands on the build of ``e8dbfcc`` with that check rerun.
+and its fault run still caught all four broken inputs.
+
+Clean build of the release commit
+---------------------------------
+
+``341a8e1`` holds ``fbd8710``'s check, a fifth fault case for it (a report
+that names no design top), the DRC window script and records. ``make
+signoff`` ran from a fresh clone of ``341a8e1`` beside the project's locked
+files, with an empty build folder, in 139 minutes, and ended with status 0::
+
+    SIGNOFF PASS bin_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS front_end: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS uelzen_bin: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS uelzen_bin_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS ir_sum: sign-off's drops VDD 1.013% (top 0.659% + front_end 0.354%), 7.09 mV, VSS 1.712% (top 1.293% + front_end 0.419%), 11.99 mV against 2.5% on every rail, and 15.75 mV (2.5% of 630 mV)
+    PASS scan_shift: 25 chains shift 96 bits each, lengths add up to all 29684 scan flops
+    PASS readback gds: uelzen_bin with 5 partition copies
+
+The lock check passed at each level and on the ECO's configuration. Every
+check of the project's own passed on the final layouts with the ECO's top
+(four-state reset on the patched RTL, the units' benches, drop of each
+level and summed, flat timing at SS and FF with skew and the port table,
+scan shift of every level, the floorplan checks, hand-off views with their
+read-back), and each fault run caught its broken input. The final DEFs of
+the three levels and of the ECO's top have the same SHA-256 as in the
+build of ``e8dbfcc`` (release 1.1's top ``c12c3963dd8a...``, which the
+ECO's start gate checks; ECO top ``762d2cc2a865...``), and every figure in
+the four reports equals that build's but the simulators' run times. The
+tag ``v1.2``, first set on ``fbd8710``, was moved to ``341a8e1``.
 
 Release runs
 ------------
 
-``signoff run --release`` then ran on all four configurations of that
-build, one at a time, each in a folder of its own, with the checks script
-of ``fbd8710`` in the checkout (sign-off reads none of the project's own
-check scripts)::
+``signoff run --release`` ran on all four configurations of each clean
+build, one at a time, each in a folder of its own: on the build of
+``e8dbfcc`` with the check script of ``fbd8710`` in the checkout (sign-off
+reads none of the project's own check scripts), and on the build of the
+release commit ``341a8e1``. Both gave, in the order run::
 
     SIGNOFF PASS front_end: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS bin_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS uelzen_bin: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS uelzen_bin_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
-Short excerpts of these four reports stand in ``signoff/reports/``. CI
-passed from a fresh clone of ``1360f85`` with an empty home (16 steps,
+with the lock check passed in each. Short excerpts of the release runs on
+the build of ``341a8e1`` stand in ``signoff/reports/``. CI passed from
+fresh clones of ``1360f85`` and ``341a8e1`` with an empty home (16 steps,
 the ECO's bench among them, 12 minutes on four cores).
 
 Release 1.1 against 1.2
@@ -106,7 +134,7 @@ are estimates.
 
    * - Figure
      - Release 1.1 (``f7a6791``)
-     - Release 1.2 (``e8dbfcc``)
+     - Release 1.2 (``341a8e1``; ``e8dbfcc`` the same)
    * - Top cells at synthesis
      - 12,313
      - 12,337
@@ -218,10 +246,16 @@ that two clips of one draw give is not counted::
     touched: 13,2 (wire) 13,3 (wire) 13,4 (cell+wire) 14,0 (wire) 14,1 (wire) 14,2 (cell+wire) 14,3 (cell+wire) 14,4 (cell+wire)
     covered: 8 of 8: 13,2 13,3 13,4 14,0 14,1 14,2 14,3 14,4
 
-The clean build's own draw covered 6 of the 8 (not 13,4 and 14,0). A first
-version of the script placed each clip by its smallest layer, which put
-nine clips of one draw in a neighbouring window and reported window 14,1 as
-never drawn; the median of the layers' centres gives 119 distinct windows
+The clean build's own draw covered 6 of the 8 (not 13,4 and 14,0), and so
+did the default draw of the clean build of ``341a8e1``, by the same
+script::
+
+    covered: 6 of 8: 13,2 13,3 14,1 14,2 14,3 14,4
+    not covered: 2: 13,4 14,0
+
+A first version of the script placed each clip by its smallest layer,
+which put nine clips of one draw in a neighbouring window and reported
+window 14,1 as never drawn; the median of the layers' centres gives 119 distinct windows
 for every draw but one, whose single clash is left uncounted.
 
 Not checked

@@ -318,3 +318,16 @@ commit.
      - 0
      - 3,656, 473, 3,633, 3,636 (sign-off); 34 cells added, 10 removed
      - ``release_1_2``
+   * - release 1.2, clean build of ``341a8e1`` (release commit)
+     - all three and the ECO
+     - release 1.1's levels and the ECO to GDS, whole sign-off PASS at
+       every level and on the ECO's configuration with the lock check,
+       every own check and fault run passed, then ``--release`` PASS on
+       all four; final DEFs equal to the build of ``e8dbfcc``
+     - +33.9, +50.9, +59.3, +59.3 (sign-off)
+     - 0
+     - +9.8, +10.0, +14.4, +14.4 (FF, sign-off)
+     - ECO: 0 router violations
+     - 0
+     - 3,656, 473, 3,633, 3,636 (sign-off); 34 cells added, 10 removed
+     - ``release_1_2``
