@@ -120,7 +120,8 @@ release commit ``341a8e1``. Both gave, in the order run::
 with the lock check passed in each. Short excerpts of the release runs on
 the build of ``341a8e1`` stand in ``signoff/reports/``. CI passed from
 fresh clones of ``1360f85`` and ``341a8e1`` with an empty home (16 steps,
-the ECO's bench among them, 12 minutes on four cores).
+the ECO's bench among them, 12 minutes on four cores), and from a fresh
+clone of ``3635a07``, which adds these records, in 18 minutes.
 
 Release 1.1 against 1.2
 -----------------------
