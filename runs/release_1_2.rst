@@ -1,13 +1,14 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit ``341a8e1``, tagged ``v1.2``. It adds the overflow and AXI error causes
-of ``irq`` (``IRQ_EN[2:1]``) as a functional ECO on release 1.1's routed top,
-as the design plan's section on the release 1.2 interrupt ECO describes.
-Release 1.1's RTL, bench, constraints and flow scripts are unchanged; the
-RTL and bench changes stand in ``eco/rtl.patch`` and ``eco/bench.patch``,
-and the ECO stage is ``flow/eco.tcl`` with the comparison
-``flow/eco_patch.py``.
+Release 1.2 is commit ``341a8e1``, tagged ``v1.2`` (the tag first stood on
+``fbd8710``, whose check script it holds). It adds the overflow and AXI
+error causes of ``irq`` (``IRQ_EN[2:1]``) as a functional ECO on release
+1.1's routed top, as the design plan's section on the release 1.2
+interrupt ECO describes. Release 1.1's RTL, bench, constraints and flow
+scripts are unchanged; the RTL and bench changes stand in
+``eco/rtl.patch`` and ``eco/bench.patch``, and the ECO stage is
+``flow/eco.tcl`` with the comparison ``flow/eco_patch.py``.
 
 The patch
 ---------
@@ -100,8 +101,7 @@ read-back), and each fault run caught its broken input. The final DEFs of
 the three levels and of the ECO's top have the same SHA-256 as in the
 build of ``e8dbfcc`` (release 1.1's top ``c12c3963dd8a...``, which the
 ECO's start gate checks; ECO top ``762d2cc2a865...``), and every figure in
-the four reports equals that build's but the simulators' run times. The
-tag ``v1.2``, first set on ``fbd8710``, was moved to ``341a8e1``.
+the four reports equals that build's but the simulators' run times.
 
 Release runs
 ------------
@@ -256,8 +256,8 @@ script::
 
 A first version of the script placed each clip by its smallest layer,
 which put nine clips of one draw in a neighbouring window and reported
-window 14,1 as never drawn; the median of the layers' centres gives 119 distinct windows
-for every draw but one, whose single clash is left uncounted.
+window 14,1 as never drawn; the median of the layers' centres gives 119
+distinct windows for every draw but one, whose single clash is left uncounted.
 
 Not checked
 -----------

@@ -1,7 +1,19 @@
 #!/usr/bin/env python3
 """usage: signoff_excerpt.py REPORT_JSON DESCRIPTION > EXCERPT"""
 import json
+import os
+import re
 import sys
+
+
+def build_paths(build):
+    """Write paths under the build folder's real place as build/..., so that
+    an excerpt names no folder of the machine that ran it."""
+    real = os.path.realpath(build)
+    if not os.path.isdir(build) or real == os.path.abspath(build):
+        return lambda text: text
+    pattern = re.compile(r"(?:\.\./)+" + re.escape(real.lstrip("/")) + r"|" + re.escape(real))
+    return lambda text: pattern.sub("build", text)
 
 
 def main():
@@ -11,6 +23,7 @@ def main():
     with open(path) as handle:
         report = json.load(handle)
     checks = report["checks"]
+    local = build_paths("build")
     lines = [
         f"Excerpt of a sign-off report, written by tests/flow/signoff_excerpt.py from {path}",
         f"signoff {report['version']}, {report['name']}: {description}",
@@ -67,7 +80,7 @@ def main():
             lines.append(f"  {name}: and {len(notes) - 4} more notes in the report")
     lines.append("")
     lines.append(f"verdict: {report['verdict']}")
-    print("\n".join(lines))
+    print("\n".join(local(line) for line in lines))
 
 
 if __name__ == "__main__":
