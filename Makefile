@@ -4,7 +4,24 @@ SHELL := /bin/bash
 .SUFFIXES:
 .DEFAULT_GOAL := all
 
+# Release 1.2 builds in build/. Its 1.2 GHz grade (GRADE=1200) builds in a
+# folder of its own, with the core clock's period from CLOCK_PERIOD_PS, its
+# own settings over the release's and its own sign-off configurations.
+GRADE ?=
+GRADE_PERIOD_PS_1200 := 833
+ifeq ($(GRADE),)
 BUILD := build
+CONFIG_SUFFIX :=
+unexport CLOCK_PERIOD_PS
+else
+BUILD := build/grade_$(GRADE)
+CONFIG_SUFFIX := _$(GRADE)
+CLOCK_PERIOD_PS := $(GRADE_PERIOD_PS_$(GRADE))
+ifeq ($(CLOCK_PERIOD_PS),)
+$(error no period for grade $(GRADE))
+endif
+export GRADE CLOCK_PERIOD_PS
+endif
 LEVELS := bin_slice front_end uelzen_bin
 PARTITIONS := bin_slice front_end
 
@@ -51,7 +68,8 @@ DONT_USE_uelzen_bin := $(DONT_USE)
 rtl_files = $(sort $(wildcard $(addsuffix /*.v,$1) $(addsuffix /*.sv,$1)))
 RTL_bin_slice = $(call rtl_files,rtl/common rtl/bin_slice)
 RTL_front_end = $(call rtl_files,rtl/common rtl/front_end)
-RTL_uelzen_bin = $(call rtl_files,rtl/common rtl/bin_slice rtl/front_end rtl/top)
+RTL_SOURCES_uelzen_bin = $(call rtl_files,rtl/common rtl/bin_slice rtl/front_end rtl/top)
+RTL_uelzen_bin = $(RTL_SOURCES_uelzen_bin)
 BENCH_FILES = $(wildcard tb/*.sv tb/*.v tb/models/*.v tests/cases/*.hex)
 
 # the top is built around its hardened partitions
@@ -64,13 +82,14 @@ RESETS_uelzen_bin := rst_n presetn
 
 SIGNOFF_CORES ?= 9-10
 SIGNOFF_JOBS ?= 2
-signoff_run = taskset -c $(SIGNOFF_CORES) signoff run -j $(SIGNOFF_JOBS) signoff/$1.toml
+signoff_run = taskset -c $(SIGNOFF_CORES) signoff run -j $(SIGNOFF_JOBS) signoff/$1$(CONFIG_SUFFIX).toml
 
 include tools/tools.mk
 include tools/sim.mk
 -include flow/pnr.mk
 -include flow/eco.mk
 -include tests/checks/checks.mk
+-include flow/grade.mk
 
 .PHONY: all synth equivalence early validate model bench ci check-flow clean-synth signoff FORCE
 FORCE:
@@ -93,7 +112,7 @@ endef
 # differs, so the layout is not redone for an unchanged netlist.
 define synthesis_rules
 $(BUILD)/$1/synth/inputs.sha: FORCE
-	$$(call hash_inputs,$$(RTL_$1) constraints/$1.func.sdc tools/synth.tcl tools/tools.mk,$$(SYNTH_WORDS) $$(SLOW_LIBERTY) $$(MACRO_LIBERTY) $$(DONT_USE_$1) $$(BLACKBOXES_$1) $$(RESETS_$1))
+	$$(call hash_inputs,$$(RTL_$1) constraints/$1.func.sdc tools/synth.tcl tools/tools.mk,$$(SYNTH_WORDS) $$(SLOW_LIBERTY) $$(MACRO_LIBERTY) $$(DONT_USE_$1) $$(BLACKBOXES_$1) $$(RESETS_$1) $(CLOCK_PERIOD_PS))
 
 $(BUILD)/$1/synth/done: $(BUILD)/$1/synth/inputs.sha tests/flow/cell_mix.py
 	rm -rf $(BUILD)/$1/synth/run
@@ -136,7 +155,7 @@ EARLY_VIEWS_uelzen_bin = $(wildcard $(foreach partition,$(PARTITIONS),$(BUILD)/$
 
 define early_rules
 $(BUILD)/signoff-$1-early.sha: $$(EARLY_DATABASE_$1) FORCE
-	$$(call hash_inputs,$$(EARLY_DATABASE_$1) $$(EARLY_VIEWS_$1) constraints/$1.func.sdc constraints/$1.shift.sdc signoff/$1.toml signoff/$1.limits.toml designs/$1.json signoff/pending,$$(EARLY_DATABASE_$1))
+	$$(call hash_inputs,$$(EARLY_DATABASE_$1) $$(EARLY_VIEWS_$1) constraints/$1.func.sdc constraints/$1.shift.sdc signoff/$1$(CONFIG_SUFFIX).toml signoff/$1.limits.toml designs/$1$(CONFIG_SUFFIX).json signoff/pending,$$(EARLY_DATABASE_$1) $(CLOCK_PERIOD_PS))
 
 $(BUILD)/signoff-$1-early/done: $(BUILD)/signoff-$1-early.sha
 	$$(call signoff_run,$1) --early $$(EARLY_DATABASE_$1) --out $(BUILD)/signoff-$1-early
@@ -207,7 +226,7 @@ check-flow: synth
 	for level in $(LEVELS); do python3 tests/flow/cell_mix.py $(BUILD)/$$level/synth/synth.v --max-slvt 35; done
 
 validate:
-	for file in $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level).limits.toml) signoff/uelzen_bin_eco.toml; do \
+	for file in $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level)_1200.toml signoff/$(level).limits.toml) signoff/uelzen_bin_eco.toml; do \
 		signoff validate $$file; \
 	done
 

@@ -1,6 +1,11 @@
 # times in ps and loads in fF, the units of the ASAP7 libraries
 set clk_period 938.0
 
+# The 1.2 GHz grade sets its period in CLOCK_PERIOD_PS.
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set clk_period $::env(CLOCK_PERIOD_PS)
+}
+
 # core clock
 create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]

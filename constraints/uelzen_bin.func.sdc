@@ -1,5 +1,10 @@
 # times in ps and loads in fF, the units of the ASAP7 libraries
 set clk_period 938.0
+
+# The 1.2 GHz grade sets its period in CLOCK_PERIOD_PS.
+if {[info exists ::env(CLOCK_PERIOD_PS)]} {
+    set clk_period $::env(CLOCK_PERIOD_PS)
+}
 set pclk_period 5000.0
 
 # core clock

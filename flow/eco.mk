@@ -6,14 +6,14 @@ ECO := $(BUILD)/eco
 ECO_SRC := $(ECO)/src
 ECO_RTL_PATCH := eco/rtl.patch
 ECO_BENCH_PATCH := eco/bench.patch
-RTL_ECO = $(addprefix $(ECO_SRC)/,$(RTL_uelzen_bin))
+RTL_ECO = $(addprefix $(ECO_SRC)/,$(RTL_SOURCES_uelzen_bin))
 ECO_START := $(TOP)/13_finish.odb
 ECO_RELEASE_NETLIST := $(BUILD)/uelzen_bin/synth/synth.v
 
 # patched copies, the RTL apart from the bench so that a bench change leaves
 # synthesis alone
 $(ECO_SRC)/rtl.sha: FORCE
-	$(call hash_inputs,$(ECO_RTL_PATCH) $(RTL_uelzen_bin),)
+	$(call hash_inputs,$(ECO_RTL_PATCH) $(RTL_SOURCES_uelzen_bin),)
 
 $(ECO_SRC)/rtl.done: $(ECO_SRC)/rtl.sha
 	rm -rf $(ECO_SRC)/rtl
@@ -62,7 +62,7 @@ $(ECO)/stamps/eco.sha: $(ECO)/synth/synth.v eco-start FORCE
 $(ECO)/14_eco.odb: $(ECO)/stamps/eco.sha
 	mkdir -p $(ECO)/logs $(ECO)/reports
 	python3 flow/eco_patch.py --top uelzen_bin --release $(TOP)/final.v --eco $(ECO)/synth/synth.v \
-	    --liberty $(EQUIV_LIBERTY) --block $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef) \
+	    --liberty $(EQUIV_LIBERTY) --block $(foreach partition,$(PNR_PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef) \
 	    --ignore-pin SE SI --ignore-port 'scan_out*' --output $(ECO)/edits.tsv | tee $(ECO)/logs/eco_patch.log
 	$(call pnr_env,uelzen_bin) CORNERS="slow fast" BUILD_DIR=$(ECO) ECO_START=$(ECO_START) ECO_EDITS=$(ECO)/edits.tsv \
 	    ECO_SPEF=$(TOP)/final.spef $(call layout_run,$(ECO)/logs/eco.log,flow/eco.tcl)
@@ -102,7 +102,7 @@ signoff-uelzen_bin_eco: $(LAYOUT_FINAL_uelzen_bin_eco) eco-src signoff-uelzen_bi
 
 # The ECO applies to release 1.1 alone: the final DEFs of its three levels
 # must rebuild to that release's SHA-256.
-eco-start: $(TOP)/final.def $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/final.def) eco/start.sha256
+eco-start: $(TOP)/final.def $(foreach partition,$(PNR_PARTITIONS),$(BUILD)/$(partition)/final.def) eco/start.sha256
 	sha256sum --check --strict eco/start.sha256
 
 # the project's own checks on the ECO's top
@@ -120,9 +120,9 @@ check-faults-eco: eco-src
 # hand-off views of release 1.2: the ECO's top with the release's partitions
 ECO_HANDOFF_VIEWS = $(ECO)/final.gds $(ECO)/final.v $(ECO)/final.spef $(ECO)/abstract/uelzen_bin.lef \
     $(foreach corner,$(HANDOFF_CORNERS),$(ECO)/abstract/uelzen_bin.$(corner).lib) \
-    $(foreach level,$(PNR_PARTITIONS),build/$(level)/abstract/$(level).lef \
-        $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/abstract/$(level).$(corner).lib) \
-        build/$(level)/final.v build/$(level)/final.spef constraints/$(level).func.sdc constraints/$(level).shift.sdc) \
+    $(foreach level,$(PNR_PARTITIONS),$(BUILD)/$(level)/abstract/$(level).lef \
+        $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/abstract/$(level).$(corner).lib) \
+        $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef constraints/$(level).func.sdc constraints/$(level).shift.sdc) \
     constraints/uelzen_bin.func.sdc constraints/uelzen_bin.shift.sdc runs/runs.rst runs/signoff.csv
 
 handoff-eco: $(ECO_HANDOFF_VIEWS) flow/handoff/manifest.py $(HANDOFF_READBACK)
@@ -133,12 +133,13 @@ handoff-eco: $(ECO_HANDOFF_VIEWS) flow/handoff/manifest.py $(HANDOFF_READBACK)
 	cp $(ECO)/final.spef $(HANDOFF)/uelzen_bin.spef
 	cp $(ECO)/abstract/uelzen_bin.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO)/abstract/uelzen_bin.$(corner).lib) $(HANDOFF)/
 	cp constraints/uelzen_bin.func.sdc constraints/uelzen_bin.shift.sdc $(HANDOFF)/
-	$(foreach level,$(PNR_PARTITIONS),cp build/$(level)/abstract/$(level).lef build/$(level)/abstract/$(level).*.lib $(HANDOFF)/ && \
-	    cp build/$(level)/final.v $(HANDOFF)/$(level).v && \
-	    cp build/$(level)/final.spef $(HANDOFF)/$(level).spef && \
+	$(foreach level,$(PNR_PARTITIONS),cp $(BUILD)/$(level)/abstract/$(level).lef $(BUILD)/$(level)/abstract/$(level).*.lib $(HANDOFF)/ && \
+	    cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v && \
+	    cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level).spef && \
 	    cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/ &&) true
 	cp runs/runs.rst runs/signoff.csv $(HANDOFF)/
-	python3 flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_COMMIT) "release 1.2, interrupt ECO on release 1.1's routed top"
+	python3 flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_COMMIT) "release 1.2, interrupt ECO on release 1.1's routed top" \
+	    "release 1.2, clk 0.938 ns (1.066 GHz)"
 	$(MAKE) --no-print-directory handoff-readback HANDOFF_DIR=$(HANDOFF)
 	@echo "hand-off views of the ECO in $(HANDOFF), read back"
 

@@ -5,6 +5,11 @@ set platform_dir $::env(PLATFORM_DIR)
 
 source $flow_dir/settings/$level.tcl
 
+# a speed grade's settings, read over the release's
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source $flow_dir/settings/grade_$::env(GRADE)/$level.tcl
+}
+
 # technology and cells
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -44,4 +49,7 @@ foreach corner $corners {
 set_dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_*}
 foreach vt {R SL} {
     set_dont_use [list DFF*_ASAP7_75t_$vt SDF*_ASAP7_75t_$vt DLL*_ASAP7_75t_$vt DHL*_ASAP7_75t_$vt ICG*_ASAP7_75t_$vt]
+}
+if {[info exists dont_use_more]} {
+    set_dont_use $dont_use_more
 }

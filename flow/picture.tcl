@@ -2,6 +2,9 @@ set flow_dir $::env(FLOW_DIR)
 set platform_dir $::env(PLATFORM_DIR)
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/settings/$::env(LEVEL).tcl
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source $flow_dir/settings/grade_$::env(GRADE)/$::env(LEVEL).tcl
+}
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {

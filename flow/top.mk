@@ -1,5 +1,5 @@
 # the top from its routed database to GDS
-TOP := build/uelzen_bin
+TOP := $(BUILD)/uelzen_bin
 
 # use of the channels between the partitions, from the global routes
 $(TOP)/reports/channels.rpt: flow/top/channels.tcl flow/settings/uelzen_bin.tcl $(TOP)/10_global_route.odb
@@ -9,10 +9,10 @@ $(TOP)/final.def: $(TOP)/13_finish.odb
 	test -f $@
 
 # GDS: kit cells and each partition's own final GDS merged under the top
-TOP_PARTITION_GDS ?= build/bin_slice/final.gds build/front_end/final.gds
+TOP_PARTITION_GDS ?= $(BUILD)/bin_slice/final.gds $(BUILD)/front_end/final.gds
 TOP_LEF = $(PNR_PLATFORM)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,L R SL,$(PNR_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef)
+    $(foreach partition,$(PNR_PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef)
 
 $(TOP)/klayout.lyt: $(PNR_PLATFORM)/KLayout/asap7.lyt $(TOP_LEF)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
@@ -33,8 +33,8 @@ route-uelzen_bin: $(TOP)/11_detail_route.odb
 final-uelzen_bin: $(TOP)/final.def $(TOP)/final.gds
 
 # the partitions' views count among the inputs of every stage of the top
-PNR_VIEWS_uelzen_bin = $(foreach partition,$(PNR_PARTITIONS),build/$(partition)/abstract/$(partition).lef \
-    $(foreach corner,slow typical fast,build/$(partition)/abstract/$(partition).$(corner).lib))
+PNR_VIEWS_uelzen_bin = $(foreach partition,$(PNR_PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef \
+    $(foreach corner,slow typical fast,$(BUILD)/$(partition)/abstract/$(partition).$(corner).lib))
 
 # The first stage's stamp hashes the views, so they must be built before it.
 $(TOP)/stamps/1_floorplan.sha: $(PNR_VIEWS_uelzen_bin)
@@ -42,14 +42,24 @@ $(TOP)/stamps/1_floorplan.sha: $(PNR_VIEWS_uelzen_bin)
 # hand-off views: the merged GDS, every level's LEF, Liberty at each corner,
 # netlist, extraction and constraints of both modes, the runs table and a
 # manifest, each read back once in a session of its own
-HANDOFF := build/handoff
+HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_VIEWS = $(TOP)/final.gds \
-    $(foreach level,$(PNR_LEVELS),build/$(level)/abstract/$(level).lef \
-        $(foreach corner,$(HANDOFF_CORNERS),build/$(level)/abstract/$(level).$(corner).lib) \
-        build/$(level)/final.v build/$(level)/final.spef \
+    $(foreach level,$(PNR_LEVELS),$(BUILD)/$(level)/abstract/$(level).lef \
+        $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(level)/abstract/$(level).$(corner).lib) \
+        $(BUILD)/$(level)/final.v $(BUILD)/$(level)/final.spef \
         constraints/$(level).func.sdc constraints/$(level).shift.sdc) \
     runs/runs.rst runs/signoff.csv
+# A grade's constraints are handed over with its own period in place of the
+# release's.
+ifeq ($(GRADE),)
+handoff_constraints = cp constraints/$1.func.sdc constraints/$1.shift.sdc $(HANDOFF)/
+HANDOFF_SOURCE :=
+else
+handoff_constraints = sed 's/^set clk_period 938.0$$/set clk_period $(CLOCK_PERIOD_PS).0/' constraints/$1.func.sdc > $(HANDOFF)/$1.func.sdc && \
+    grep -q '^set clk_period $(CLOCK_PERIOD_PS).0$$' $(HANDOFF)/$1.func.sdc && cp constraints/$1.shift.sdc $(HANDOFF)/
+HANDOFF_SOURCE = "layout flow" "release 1.3, the 1.2 GHz grade of release 1.2, clk $(CLOCK_PERIOD_PS) ps"
+endif
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell test -z "$$(git status --porcelain --untracked-files=no)" || echo -modified)
 
 # $(call handoff_readback,FOLDER): the views by the timer, one corner or one
@@ -80,12 +90,12 @@ handoff: $(HANDOFF_VIEWS) flow/handoff/manifest.py $(HANDOFF_READBACK)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
 	cp $(TOP)/final.gds $(HANDOFF)/uelzen_bin.gds
-	$(foreach level,$(PNR_LEVELS),cp build/$(level)/abstract/$(level).lef build/$(level)/abstract/$(level).*.lib $(HANDOFF)/ && \
-	    cp build/$(level)/final.v $(HANDOFF)/$(level).v && \
-	    cp build/$(level)/final.spef $(HANDOFF)/$(level).spef && \
-	    cp constraints/$(level).func.sdc constraints/$(level).shift.sdc $(HANDOFF)/ &&) true
+	$(foreach level,$(PNR_LEVELS),cp $(BUILD)/$(level)/abstract/$(level).lef $(BUILD)/$(level)/abstract/$(level).*.lib $(HANDOFF)/ && \
+	    cp $(BUILD)/$(level)/final.v $(HANDOFF)/$(level).v && \
+	    cp $(BUILD)/$(level)/final.spef $(HANDOFF)/$(level).spef && \
+	    $(call handoff_constraints,$(level)) &&) true
 	cp runs/runs.rst runs/signoff.csv $(HANDOFF)/
-	python3 flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_COMMIT)
+	python3 flow/handoff/manifest.py $(HANDOFF) $(HANDOFF_COMMIT) $(HANDOFF_SOURCE)
 	$(MAKE) --no-print-directory handoff-readback HANDOFF_DIR=$(HANDOFF)
 	@echo "hand-off views in $(HANDOFF), read back"
 
@@ -110,8 +120,8 @@ handoff-fault: $(HANDOFF_READBACK)
 
 # tables of the integration notes, from the final layouts, the scan check and
 # flat timing; the generated file is committed
-INTEGRATION_INPUTS = flow/top/integration_tables.py $(foreach level,$(PNR_LEVELS),build/$(level)/final.def build/$(level)/scan_chains.tsv) \
-    build/checks/scan/uelzen_bin/run/sim.log build/checks/flat_timing/slow_ports.csv signoff/bin_slice.toml signoff/front_end.toml
+INTEGRATION_INPUTS = flow/top/integration_tables.py $(foreach level,$(PNR_LEVELS),$(BUILD)/$(level)/final.def $(BUILD)/$(level)/scan_chains.tsv) \
+    $(BUILD)/checks/scan/uelzen_bin/run/sim.log $(BUILD)/checks/flat_timing/slow_ports.csv signoff/bin_slice.toml signoff/front_end.toml
 
 integration-tables: $(INTEGRATION_INPUTS)
 	python3 flow/top/integration_tables.py --output doc/integration_tables.rst

@@ -1,6 +1,6 @@
 """Writes the hand-off manifest: each file with its level, view, corner, mode,
-size and SHA-256, the commit that it was built from, and where a top built by
-an ECO came from."""
+size and SHA-256, the commit that it was built from, where a top built by an
+ECO came from, and the release and speed grade."""
 import csv
 import hashlib
 import pathlib
@@ -33,6 +33,7 @@ def main():
     folder = pathlib.Path(sys.argv[1])
     commit = sys.argv[2]
     top_source = sys.argv[3] if len(sys.argv) > 3 else "layout flow"
+    release = sys.argv[4] if len(sys.argv) > 4 else "-"
     rows = []
     for path in sorted(folder.iterdir()):
         if path.name == "MANIFEST.csv":
@@ -44,10 +45,10 @@ def main():
         if not data:
             raise SystemExit(f"manifest: {path.name} is empty")
         source = top_source if level == "uelzen_bin" else "layout flow" if level != "project" else "-"
-        rows.append([path.name, level, view, corner, mode, len(data), hashlib.sha256(data).hexdigest(), commit, source])
+        rows.append([path.name, level, view, corner, mode, len(data), hashlib.sha256(data).hexdigest(), commit, source, release])
     with open(folder / "MANIFEST.csv", "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["file", "level", "view", "corner", "mode", "bytes", "sha256", "commit", "source"])
+        writer.writerow(["file", "level", "view", "corner", "mode", "bytes", "sha256", "commit", "source", "release"])
         writer.writerows(rows)
     print(f"manifest: {len(rows)} files, commit {commit}")
 

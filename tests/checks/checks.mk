@@ -206,8 +206,8 @@ check-ir-drop-fault:
 
 # IR drop of the partitions added to the top's, per rail
 IR_LIMIT_PCT := 2.5
-IR_REPORT_TOP ?= $(BUILD)/signoff/uelzen_bin/report.json
-IR_REPORTS_PARTITIONS ?= $(BUILD)/signoff/bin_slice/report.json $(BUILD)/signoff/front_end/report.json
+IR_REPORT_TOP ?= build/signoff/uelzen_bin$(CONFIG_SUFFIX)/report.json
+IR_REPORTS_PARTITIONS ?= build/signoff/bin_slice$(CONFIG_SUFFIX)/report.json build/signoff/front_end$(CONFIG_SUFFIX)/report.json
 
 IR_COPIES := bin_slice 4 front_end 1
 # the slow corner's supply, at which the specification states its targets
@@ -366,7 +366,7 @@ FLAT_SDC ?= constraints/uelzen_bin.func.sdc
 define flat_timing
 $(foreach level,uelzen_bin front_end bin_slice,$(call require_layout,$(FLAT_NETLIST_$(level)),flat_timing) && $(call require_layout,$(FLAT_SPEF_$(level)),flat_timing) && ) true
 	mkdir -p $(CHECKS)/flat_timing
-	CORNER=$1 PLATFORM_DIR=$(PLATFORM_DIR) SDC=$3 WORK=$(CHECKS)/flat_timing PORT_TABLE=$(basename $2)_ports.csv \
+	CORNER=$1 PLATFORM_DIR=$(PLATFORM_DIR) SDC=$3 WORK=$(CHECKS)/flat_timing PORT_TABLE=$(basename $2)_ports.csv CONFIG_SUFFIX=$(CONFIG_SUFFIX) \
 	    NETLIST_uelzen_bin=$(FLAT_NETLIST_uelzen_bin) NETLIST_front_end=$(FLAT_NETLIST_front_end) NETLIST_bin_slice=$(FLAT_NETLIST_bin_slice) \
 	    SPEF_uelzen_bin=$(FLAT_SPEF_uelzen_bin) SPEF_front_end=$(FLAT_SPEF_front_end) SPEF_bin_slice=$(FLAT_SPEF_bin_slice) \
 	    $(call layout_run,$2,tests/checks/flat_timing.tcl) > /dev/null 2>&1 || true
@@ -409,3 +409,19 @@ check-faults: check-reset-unknown-fault check-units-fault check-fe-drain-fault c
 	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
 
 .PHONY: checks check-faults
+
+# setup paths under a slack, grouped by level and by what they start and end
+# at, each group with its worst path; a report, judged by no one
+FLAT_PATHS_SLACK ?= 0
+report-flat-paths: PNR_CPUS = $(CHECK_CORES)
+report-flat-paths: PNR_THREADS = $(CHECK_THREADS)
+report-flat-paths:
+	$(foreach level,uelzen_bin front_end bin_slice,$(call require_layout,$(FLAT_NETLIST_$(level)),flat_paths) && $(call require_layout,$(FLAT_SPEF_$(level)),flat_paths) && ) true
+	mkdir -p $(CHECKS)/flat_paths
+	CORNER=slow PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(FLAT_SDC) WORK=$(CHECKS)/flat_paths SLACK_BELOW_PS=$(FLAT_PATHS_SLACK) \
+	    NETLIST_uelzen_bin=$(FLAT_NETLIST_uelzen_bin) NETLIST_front_end=$(FLAT_NETLIST_front_end) NETLIST_bin_slice=$(FLAT_NETLIST_bin_slice) \
+	    SPEF_uelzen_bin=$(FLAT_SPEF_uelzen_bin) SPEF_front_end=$(FLAT_SPEF_front_end) SPEF_bin_slice=$(FLAT_SPEF_bin_slice) \
+	    $(call layout_run,$(CHECKS)/flat_paths/slow.log,tests/checks/flat_paths.tcl) > /dev/null
+	grep -E '^(INFO|GROUP) ' $(CHECKS)/flat_paths/slow.log
+
+.PHONY: report-flat-paths
