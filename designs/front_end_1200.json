@@ -1,0 +1,72 @@
+{
+  "top": "front_end",
+  "files": [
+    "rtl/common/*.v",
+    "rtl/front_end/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "uelzen_bin_tb",
+    "instance": "dut.u_front_end",
+    "files": [
+      "rtl/bin_slice/*.v",
+      "build/grade_1200/eco/src/rtl/top/*.v",
+      "build/grade_1200/eco/src/tb/sram_probe_pkg.sv",
+      "build/grade_1200/eco/src/tb/bench_pkg.sv",
+      "build/grade_1200/eco/src/tb/apb_master.sv",
+      "build/grade_1200/eco/src/tb/axi_write_memory.sv",
+      "build/grade_1200/eco/src/tb/record_source.sv",
+      "build/grade_1200/eco/src/tb/uelzen_bin_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +period_ns=0.833",
+      "+test=latency +period_ns=0.833",
+      "+test=screen +period_ns=0.833",
+      "+test=core_reset +period_ns=0.833",
+      "+test=apb_reset +period_ns=0.833",
+      "+test=axi_stress +period_ns=0.833",
+      "+test=overflow +period_ns=0.833",
+      "+test=same_tile +period_ns=0.833",
+      "+test=many_lines +period_ns=0.833",
+      "+test=random +seed=1 +period_ns=0.833",
+      "+test=random +seed=2 +period_ns=0.833",
+      "+test=cases +period_ns=0.833"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/binner.py",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/front_end.tcl",
+    "sdc": [
+      "constraints/front_end.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

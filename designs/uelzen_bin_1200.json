@@ -1,0 +1,85 @@
+{
+  "top": "uelzen_bin",
+  "files": [
+    "build/grade_1200/eco/src/rtl/common/*.v",
+    "build/grade_1200/eco/src/rtl/front_end/*.v",
+    "build/grade_1200/eco/src/rtl/bin_slice/*.v",
+    "build/grade_1200/eco/src/rtl/top/*.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.833,
+      "target_ns": 0.833
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "uelzen_bin_tb",
+    "files": [
+      "build/grade_1200/eco/src/tb/sram_probe_pkg.sv",
+      "build/grade_1200/eco/src/tb/bench_pkg.sv",
+      "build/grade_1200/eco/src/tb/apb_master.sv",
+      "build/grade_1200/eco/src/tb/axi_write_memory.sv",
+      "build/grade_1200/eco/src/tb/record_source.sv",
+      "build/grade_1200/eco/src/tb/uelzen_bin_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload +period_ns=0.833",
+      "+test=latency +period_ns=0.833",
+      "+test=screen +period_ns=0.833",
+      "+test=core_reset +period_ns=0.833",
+      "+test=apb_reset +period_ns=0.833",
+      "+test=axi_stress +period_ns=0.833",
+      "+test=overflow +period_ns=0.833",
+      "+test=same_tile +period_ns=0.833",
+      "+test=many_lines +period_ns=0.833",
+      "+test=random +seed=1 +period_ns=0.833",
+      "+test=random +seed=2 +period_ns=0.833",
+      "+test=cases +period_ns=0.833"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/binner.py",
+  "macros": [
+    "bin_slice",
+    "front_end",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings/uelzen_bin.tcl",
+    "sdc": [
+      "constraints/uelzen_bin.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

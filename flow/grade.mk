@@ -1,0 +1,76 @@
+# The 1.2 GHz grade of release 1.2 (release 1.3) runs this Makefile again with
+# GRADE=1200: the release's RTL with the ECO's patch at every level, the
+# release's floorplan, the core clock at 0.833 ns and the grade's own settings
+# and sign-off configurations, all in a build folder of its own.
+GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1200
+
+ifeq ($(GRADE),)
+
+.PHONY: synth-1200 layout-1200 early-1200 signoff-1200 ci-1200
+synth-1200:
+	$(GRADE_MAKE) synth
+layout-1200:
+	$(GRADE_MAKE) grade-layout
+early-1200:
+	$(GRADE_MAKE) early
+signoff-1200:
+	$(GRADE_MAKE) grade-signoff
+
+else
+
+# the top's RTL carries the ECO's patch; the partitions' RTL has none
+RTL_uelzen_bin = $(RTL_ECO)
+$(BUILD)/uelzen_bin/synth/inputs.sha: $(ECO_SRC)/rtl.done
+
+grade-layout: $(foreach level,$(LEVELS),$(LAYOUT_FINAL_$(level)))
+
+# the release's final layouts, whose floorplan the grade keeps
+RELEASE_DEF_bin_slice := build/bin_slice/final.def
+RELEASE_DEF_front_end := build/front_end/final.def
+RELEASE_DEF_uelzen_bin := build/eco/final.def
+FLOORPLAN_MASTERS_bin_slice := 'fakeregfile_.*'
+FLOORPLAN_MASTERS_front_end := 'fakeregfile_.*'
+FLOORPLAN_MASTERS_uelzen_bin := 'bin_slice|front_end'
+
+release-layouts:
+	env -u GRADE -u CLOCK_PERIOD_PS $(MAKE) --no-print-directory GRADE= final-bin_slice final-front_end eco
+
+define same_floorplan_rules
+check-same-floorplan-$1:
+	$$(call require_layout,$(BUILD)/$1/final.def,same_floorplan)
+	$$(call require_layout,$(RELEASE_DEF_$1),same_floorplan)
+	python3 tests/flow/same_floorplan.py $(BUILD)/$1/final.def $(RELEASE_DEF_$1) --master $(FLOORPLAN_MASTERS_$1)
+
+.PHONY: check-same-floorplan-$1
+endef
+$(foreach level,$(LEVELS),$(eval $(call same_floorplan_rules,$(level))))
+
+check-same-floorplan: $(foreach level,$(LEVELS),check-same-floorplan-$(level))
+
+# a slice whose first bank sits one row higher must fail
+check-same-floorplan-fault:
+	$(call require_layout,$(RELEASE_DEF_bin_slice),same_floorplan)
+	mkdir -p $(CHECKS)/same_floorplan
+	awk '/^COMPONENTS/ { inside = 1 } inside && !moved && /fakeregfile_128x64 \+ (PLACED|FIXED)/ { $$8 += 270; moved = 1 } { print }' \
+	    $(RELEASE_DEF_bin_slice) > $(CHECKS)/same_floorplan/moved.def
+	! python3 tests/flow/same_floorplan.py $(CHECKS)/same_floorplan/moved.def $(RELEASE_DEF_bin_slice) \
+	    --master $(FLOORPLAN_MASTERS_bin_slice) | tee $(CHECKS)/same_floorplan/moved.log
+	grep -q '^FAIL same_floorplan .*1 differences' $(CHECKS)/same_floorplan/moved.log
+	@echo "the floorplan comparison caught a moved bank"
+
+# The grade's three levels to GDS and their sign-off, the project's own checks
+# on them, each also against its broken input, the comparison of its
+# floorplan with the release's and the grade's hand-off views. Every step
+# runs, and the target fails at the end if any failed.
+grade-signoff:
+	@failed=""; \
+	for step in eco-src signoff-uelzen_bin checks check-faults release-layouts check-same-floorplan \
+	        check-same-floorplan-fault handoff handoff-fault; do \
+		echo "== $$step"; \
+		$(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+.PHONY: grade-layout release-layouts check-same-floorplan check-same-floorplan-fault grade-signoff
+
+endif
