@@ -12,10 +12,12 @@ GRADE_PERIOD_PS_1200 := 833
 ifeq ($(GRADE),)
 BUILD := build
 CONFIG_SUFFIX :=
+PICTURE_DIR := doc/floorplan
 unexport CLOCK_PERIOD_PS
 else
 BUILD := build/grade_$(GRADE)
 CONFIG_SUFFIX := _$(GRADE)
+PICTURE_DIR := doc/floorplan/grade_$(GRADE)
 CLOCK_PERIOD_PS := $(GRADE_PERIOD_PS_$(GRADE))
 ifeq ($(CLOCK_PERIOD_PS),)
 $(error no period for grade $(GRADE))
@@ -239,7 +241,7 @@ CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
 CI_FLOORPLAN_FAULT ?= check-floorplan-fault-bin_slice
 CI_STEPS = validate model bench synth-bin_slice $(CI_PLACE) equivalence-bin_slice-placed \
 	synth-front_end synth-uelzen_bin early $(CI_FLOORPLAN_CHECK) $(CI_FLOORPLAN_FAULT) \
-	check-units check-units-fault check-fe-drain check-fe-drain-fault eco-bench
+	check-units check-units-fault check-fe-drain check-fe-drain-fault eco-bench ci-1200
 
 ci:
 	@passed=0; failed=""; \

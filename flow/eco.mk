@@ -12,13 +12,17 @@ ECO_RELEASE_NETLIST := $(BUILD)/uelzen_bin/synth/synth.v
 
 # patched copies, the RTL apart from the bench so that a bench change leaves
 # synthesis alone
+# A speed grade's own RTL patch goes on top of the ECO's.
+GRADE_RTL_PATCH := $(if $(GRADE),grade/rtl_$(GRADE).patch)
+
 $(ECO_SRC)/rtl.sha: FORCE
-	$(call hash_inputs,$(ECO_RTL_PATCH) $(RTL_SOURCES_uelzen_bin),)
+	$(call hash_inputs,$(ECO_RTL_PATCH) $(GRADE_RTL_PATCH) $(RTL_SOURCES_uelzen_bin),)
 
 $(ECO_SRC)/rtl.done: $(ECO_SRC)/rtl.sha
 	rm -rf $(ECO_SRC)/rtl
 	cp -r rtl $(ECO_SRC)/rtl
 	patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	$(if $(GRADE_RTL_PATCH),patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $(GRADE_RTL_PATCH))
 	touch $@
 
 $(ECO_SRC)/bench.sha: FORCE

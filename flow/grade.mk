@@ -16,7 +16,22 @@ early-1200:
 signoff-1200:
 	$(GRADE_MAKE) grade-signoff
 
+# CI: the grade's three syntheses, then the early sign-off of each level on
+# its netlist, which includes the lock check, three at a time
+ci-1200:
+	$(GRADE_MAKE) -j 3 synth-bin_slice synth-front_end synth-uelzen_bin
+	$(GRADE_MAKE) -j 3 early-bin_slice early-front_end early-uelzen_bin \
+	    EARLY_DATABASE_bin_slice=build/grade_1200/bin_slice/synth/synth.v
+
 else
+
+# three syntheses or early sign-off runs side by side, each on cores of its own
+synth-bin_slice early-bin_slice: SYNTH_CORES = 0-3
+synth-bin_slice early-bin_slice: SIGNOFF_CORES = 0-3
+synth-front_end early-front_end: SYNTH_CORES = 4-7
+synth-front_end early-front_end: SIGNOFF_CORES = 4-7
+synth-uelzen_bin early-uelzen_bin: SYNTH_CORES = 8-11
+synth-uelzen_bin early-uelzen_bin: SIGNOFF_CORES = 8-11
 
 # the top's RTL carries the ECO's patch; the partitions' RTL has none
 RTL_uelzen_bin = $(RTL_ECO)

@@ -157,14 +157,15 @@ PICTURE_DEF_bin_slice = $(BUILD)/bin_slice/final.def
 PICTURE_DEF_front_end = $(BUILD)/front_end/final.def
 PICTURE_DEF_uelzen_bin = $(BUILD)/uelzen_bin/final.def
 define pnr_picture
-doc/floorplan/$(1).png: flow/picture.tcl $(PICTURE_DEF_$(1))
+$(PICTURE_DIR)/$(1).png: flow/picture.tcl $(PICTURE_DEF_$(1))
 	$$(call pnr_env,$(1)) PICTURE_DEF=$(PICTURE_DEF_$(1)) PICTURE=$(BUILD)/$(1)/picture.png \
 	    $$(call picture_run,$(BUILD)/$(1)/logs/picture.log,flow/picture.tcl)
+	mkdir -p $(PICTURE_DIR)
 	convert $(BUILD)/$(1)/picture.png -resize '640x640>' -colors 32 -strip $$@
 endef
 $(foreach level,$(PNR_LEVELS),$(eval $(call pnr_picture,$(level))))
 
 .PHONY: place floorplan-pictures
 place: $(foreach level,$(PNR_LEVELS),place-$(level))
-floorplan-pictures: $(foreach level,$(PNR_LEVELS),doc/floorplan/$(level).png)
+floorplan-pictures: $(foreach level,$(PNR_LEVELS),$(PICTURE_DIR)/$(level).png)
 include flow/top.mk
