@@ -10,7 +10,7 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.833,
+      "period_ns": 0.832,
       "target_ns": 0.833
     },
     {
@@ -46,18 +46,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload +period_ns=0.833",
-      "+test=latency +period_ns=0.833",
-      "+test=screen +period_ns=0.833",
-      "+test=core_reset +period_ns=0.833",
-      "+test=apb_reset +period_ns=0.833",
-      "+test=axi_stress +period_ns=0.833",
-      "+test=overflow +period_ns=0.833",
-      "+test=same_tile +period_ns=0.833",
-      "+test=many_lines +period_ns=0.833",
-      "+test=random +seed=1 +period_ns=0.833",
-      "+test=random +seed=2 +period_ns=0.833",
-      "+test=cases +period_ns=0.833"
+      "+test=workload",
+      "+test=latency",
+      "+test=screen",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=axi_stress",
+      "+test=overflow",
+      "+test=same_tile",
+      "+test=many_lines",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/load.tcl
 read_db $build_dir/7_stitch.odb
+apply_opt_config
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 

@@ -53,3 +53,10 @@ foreach vt {R SL} {
 if {[info exists dont_use_more]} {
     set_dont_use $dont_use_more
 }
+
+# repair settings from the level's settings, once a design is loaded
+proc apply_opt_config {} {
+    if {[info exists ::opt_config]} {
+        set_opt_config {*}$::opt_config
+    }
+}
