@@ -86,6 +86,11 @@ SIGNOFF_CORES ?= 9-10
 SIGNOFF_JOBS ?= 2
 signoff_run = taskset -c $(SIGNOFF_CORES) signoff run -j $(SIGNOFF_JOBS) signoff/$1$(CONFIG_SUFFIX).toml
 
+# One whole sign-off at a time, also when the release and a grade build side
+# by side: each whole run takes the lock in the build folder.
+SIGNOFF_LOCK := build/signoff.lock
+signoff_whole = mkdir -p build && flock $(SIGNOFF_LOCK) $(call signoff_run,$1)
+
 include tools/tools.mk
 include tools/sim.mk
 -include flow/pnr.mk
@@ -202,7 +207,7 @@ model:
 # The layout names each level's final views in LAYOUT_FINAL_<level>.
 define signoff_rules
 signoff-$1: $$(LAYOUT_FINAL_$1)
-	$$(call signoff_run,$1)
+	$$(call signoff_whole,$1)
 .PHONY: signoff-$1
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))

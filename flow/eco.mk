@@ -100,7 +100,7 @@ eco-abstract: $(ECO)/abstract/uelzen_bin.lef $(foreach corner,slow typical fast,
 
 # sign-off of the ECO, after the release's three levels
 signoff-uelzen_bin_eco: $(LAYOUT_FINAL_uelzen_bin_eco) eco-src signoff-uelzen_bin
-	$(call signoff_run,uelzen_bin_eco)
+	$(call signoff_whole,uelzen_bin_eco)
 
 .PHONY: eco eco-abstract signoff-uelzen_bin_eco
 
