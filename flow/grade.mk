@@ -17,11 +17,13 @@ signoff-1200:
 	$(GRADE_MAKE) grade-signoff
 
 # CI: the grade's three syntheses, then the early sign-off of each level on
-# its netlist, which includes the lock check, three at a time
+# its netlist, which includes the lock check, three at a time, and the
+# test-mode reset bench with its fault run
 ci-1200:
 	$(GRADE_MAKE) -j 3 synth-bin_slice synth-front_end synth-uelzen_bin
 	$(GRADE_MAKE) -j 3 early-bin_slice early-front_end early-uelzen_bin \
 	    EARLY_DATABASE_bin_slice=build/grade_1200/bin_slice/synth/synth.v
+	$(GRADE_MAKE) check-test-mode-resets check-test-mode-resets-fault
 
 else
 
@@ -73,14 +75,46 @@ check-same-floorplan-fault:
 	grep -q '^FAIL same_floorplan .*1 differences' $(CHECKS)/same_floorplan/moved.log
 	@echo "the floorplan comparison caught a moved bank"
 
+# resets of one domain alone in test_mode, on the grade's RTL, and on a copy
+# that has release 1.2's reset control, where the bench must fail
+TEST_MODE_RESETS := $(CHECKS)/test_mode_resets
+
+# $(call test_mode_resets_run,FOLDER,RTL_ROOT)
+define test_mode_resets_run
+rm -rf $1
+	mkdir -p $1
+	sed -e 's|^\.\./\.\./\.\./rtl/|$2/rtl/|' -e 's|^\.\./apb/|$(CURDIR)/tests/unit/apb/|' \
+	    -e 's|^test_mode_resets_tb|$(CURDIR)/tests/unit/top/test_mode_resets_tb|' tests/unit/top/test_mode_resets.f > $1/files.f
+	status=0; $(call four_state_sim,$1/files.f,test_mode_resets_tb,$1/sim.log) || status=$$?; echo $$status > $1/status
+	tail -n 1 $1/sim.log
+endef
+
+check-test-mode-resets: eco-src
+	$(call test_mode_resets_run,$(TEST_MODE_RESETS)/grade,$(CURDIR)/$(ECO_SRC))
+	test "$$(cat $(TEST_MODE_RESETS)/grade/status)" = 0
+	tail -n 1 $(TEST_MODE_RESETS)/grade/sim.log | grep -Eq '^PASS test_mode_resets: [0-9]+ cases$$'
+
+check-test-mode-resets-fault: eco-src
+	rm -rf $(TEST_MODE_RESETS)/release_rtl
+	mkdir -p $(TEST_MODE_RESETS)/release_rtl
+	cp -r $(ECO_SRC)/rtl $(TEST_MODE_RESETS)/release_rtl/rtl
+	cp rtl/top/reset_control.v $(TEST_MODE_RESETS)/release_rtl/rtl/top/reset_control.v
+	! cmp -s $(ECO_SRC)/rtl/top/reset_control.v $(TEST_MODE_RESETS)/release_rtl/rtl/top/reset_control.v
+	$(call test_mode_resets_run,$(TEST_MODE_RESETS)/fault,$(CURDIR)/$(TEST_MODE_RESETS)/release_rtl)
+	test "$$(cat $(TEST_MODE_RESETS)/fault/status)" != 0
+	tail -n 1 $(TEST_MODE_RESETS)/fault/sim.log | grep -q '^FAIL test_mode_resets'
+	@echo "the test-mode reset bench caught release 1.2's reset control"
+
+.PHONY: check-test-mode-resets check-test-mode-resets-fault
+
 # The grade's three levels to GDS and their sign-off, the project's own checks
 # on them, each also against its broken input, the comparison of its
 # floorplan with the release's and the grade's hand-off views. Every step
 # runs, and the target fails at the end if any failed.
 grade-signoff:
 	@failed=""; \
-	for step in eco-src signoff-uelzen_bin checks check-faults release-layouts check-same-floorplan \
-	        check-same-floorplan-fault handoff handoff-fault; do \
+	for step in eco-src signoff-uelzen_bin checks check-faults check-test-mode-resets check-test-mode-resets-fault \
+	        release-layouts check-same-floorplan check-same-floorplan-fault handoff handoff-fault; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \

@@ -48,12 +48,12 @@ report = "build/signoff/front_end_1200/report.json"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-# Each partition's power on the workload from its own whole sign-off run
-# (power_mw of bin_slice and of front_end, corner TT, run test=workload), so
-# that the top's static IR drop carries the partitions' current.
+# Each partition's power on the workload from the grade's own whole sign-off
+# run (power_mw of bin_slice_1200 and front_end_1200, corner TT, run
+# test=workload), so that the top's static IR drop carries their current.
 [power]
-macro_mw.bin_slice = 61.09
-macro_mw.front_end = 19.98
+macro_mw.bin_slice = 65.47
+macro_mw.front_end = 21.54
 
 # release 1.2's outline, which the grade keeps
 [[goal]]
@@ -69,7 +69,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous pins, each into the reset synchronizer of its own domain"
+reason = "asynchronous pins, each into the reset synchronizer of its own domain; in test_mode each is also taken by one flop of the other domain, which sees a constant 1 outside test_mode"
 
 [[crossing]]
 scheme = "synchroniser"

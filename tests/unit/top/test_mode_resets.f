@@ -1,0 +1,10 @@
+../../../rtl/common/synchronizer.v
+../../../rtl/common/reset_bypass.v
+../../../rtl/common/reset_synchronizer.v
+../../../rtl/top/reset_control.v
+../../../rtl/top/apb_regs.v
+../../../rtl/top/cdc_command_receiver.v
+../../../rtl/top/cdc_status_sender.v
+../apb/INVx1_ASAP7_75t_L.sv
+../apb/AO22x1_ASAP7_75t_L.sv
+test_mode_resets_tb.sv
