@@ -12,7 +12,13 @@ reviewer who read only the requirements and the revised plan, and from the
 flat timing of its first routed top. R23 to R33 are from the review of the
 release 1.2 interrupt ECO, by a reviewer who read only the requirements, the
 changed sections of the interface specification and the plan's section on
-the ECO.
+the ECO. R34 to R39 are from the review of the 1.2 GHz
+grade, by a reviewer who read only the requirements, the plan's section on
+the grade and release 1.2's figures. R40 to R43 are from the review of the
+grade's RTL patch, by a reviewer who read the requirements, the patch with
+the RTL around it, the specification's sections on resets and the top's
+constraints, and who simulated the crossings at 110 to 400 phases of each
+reset.
 
 The last column names the testbench run (``+test=`` name), assertion or
 layout run that covers the finding.
@@ -356,6 +362,100 @@ layout run that covers the finding.
      - minor
      - Each is stated in the specification or the plan.
      - none needed
+   * - R34
+     - The top timed with release 1.2's slice view at 0.833 ns fails its
+       minimum period (0.889 ns), which no lever of the grade's plan named.
+     - serious
+     - The figure is the slice's own worst internal path as its timing view
+       records it (-56 ps flat at 0.833 ns), not a macro's limit. The grade
+       writes the slice's views from its own layout, closed at 0.833 ns.
+     - sign-off slack of ``uelzen_bin_1200`` (minimum period at SS) with the
+       grade's views
+   * - R35
+     - The slice had 0.4 points of utilization in hand (52.6% of 53%), and
+       synthesis for 0.833 ns, upsizing and hold repair after SLVT had no
+       area bound.
+     - serious
+     - Vt first, which keeps every footprint; the floorplan stage stops on a
+       netlist 5% off the release's size; utilization checked on the final
+       layout of each grade level.
+     - own floorplan check on the grade's final slice and front end
+       (``check-floorplan-final-*`` with ``GRADE=1200``)
+   * - R36
+     - ``scan_en`` and ``scan_in`` come from top pins with 40% of input
+       delay, so the top keeps 25% (208 ps) for them, not 65%. Release 1.2's
+       top used 218 ps on ``scan_en``. The plan also counted ``scan_in``
+       (536 ps, within budget) among the misses.
+     - minor
+     - A budget row for pins that feed a partition (40%, 25%, 35%); the
+       text corrected.
+     - flat port budgets of the grade (every port, all four slice places)
+   * - R37
+     - The clock-gate lever was argued for the test enable alone, while on
+       release 1.2's layout the slice's clock-gate group at -44.5 ps must be
+       launched by registers on the functional enable.
+     - minor
+     - On the grade's own first layout the test enables were the worst
+       group (-36 ps) and the functional enables next (-14 ps); removing
+       the DC gates closed both, with the gates' clock lead taken from the
+       grade's own tree.
+     - sign-off slack of ``bin_slice_1200`` and flat timing of the grade
+   * - R38
+     - The plan's expected summed drop, about 1.9%, was a share of 0.7 V;
+       against the specification's 0.63 V it is 13.5 mV or 2.14%, and 2.25%
+       by the own estimate.
+     - minor
+     - The plan states the drops in mV against 15.75 mV; the summed check
+       already holds the millivolt figure.
+     - ``check-ir-sum`` on the grade, with the grade's own power
+   * - R39
+     - The bank read path figures (400 ps in hand, the -41.7 and -35.1 ps
+       groups) rest on the typical-only SRAM view and were not marked.
+     - minor
+     - Marked as estimates in the plan; every figure through an SRAM stays
+       an estimate in the records.
+     - none beyond the label: no SS view of the macros exists in the kit
+   * - R40
+     - In ``test_mode`` a core reset alone of 2 to 6 ``clk`` cycles can fall
+       between two ``pclk`` edges. A waiting ``CMD`` write then never ends,
+       or ``STATUS`` keeps its value before the reset, and ``core_reset``
+       never reads 1 (56 of 400 phases at 2 cycles, none from 7). Release
+       1.2 fails the same cases more often.
+     - serious
+     - The specification asks for a reset of one domain alone in
+       ``test_mode`` to last at least two ``pclk`` cycles. A stretch in RTL
+       was tried and still froze ``STATUS`` in 23 of 400 phases.
+     - ``check-test-mode-resets`` (157 cases of APB and core pulses from
+       10 ns in ``test_mode`` at swept phases; its fault run on release
+       1.2's reset control fails 102); no case under 10 ns
+   * - R41
+     - The first patch fed the raw pin to several flops of the other
+       domain. On the routed top ``presetn`` reached the status sender's
+       ``waiting`` 307 ps before its request toggle, so an APB reset
+       released in that window froze ``STATUS`` again; ``rst_n`` had a
+       257 ps spread in the command path.
+     - serious
+     - Each pin is taken once by a flop of the reading domain, which feeds
+       the view. The reviewer's sweeps then passed in every phase.
+     - ``core_reset`` at 0.800 to 0.998 ns, all twelve runs at 0.832 and
+       0.938 ns, and ``check-test-mode-resets``; no gate-level run with
+       delays was made
+   * - R42
+     - In the shift constraints the new pin paths into the other domain
+       fall under the crossing exceptions, whose reason named only the
+       synchronized toggles; the crossing entry's reason named only the
+       reset synchronizers.
+     - minor
+     - Both reasons now name the test-mode capture flops.
+     - sign-off sdc, exceptions and crossings of ``uelzen_bin_1200``
+   * - R43
+     - The specification's new text called the grade's test-mode behaviour
+       that of functional mode, bounded release 1.2's fault by the period,
+       gave no test-mode width and left the ``test_mode`` port row as it
+       was.
+     - minor
+     - Rewritten as the findings give it.
+     - none needed
 
 The review also found sound: every full window gives each
 slice two updates in different banks, halves and lanes; one forward covers
@@ -381,3 +481,19 @@ this change, where every changed input reads a new register; and the ECO's
 rules of the requirements (unchanged RTL and scripts, patches in
 ``eco/``, its own configuration with the same limits, a frozen table and
 targets).
+
+The review of the 1.2 GHz grade found sound: the budgets at 0.833 ns (333,
+458, 541 and 292 ps, 2.0 and 4.0 ns); 38.4 GB/s for eight IDs a cycle; the
+lanes at 44.6% against 65% in every slice place; the credit loop and the
+9-of-12 latency with no station added; the SLVT share and skew in hand; the
+APB, shift and interrupt paths, which do not depend on the core period;
+and power of about 293 mW with the macros' 79 mW held. It could not show a
+hold miss at FF after the Vt changes from the figures, which the grade's
+flat FF timing covers.
+
+The review of the grade's RTL patch found sound: functional mode unchanged
+(the reset control of release 1.2 and of the grade proven equal with
+``test_mode`` at 0); the bypass cells kept as drawn after synthesis, so no
+pin reaches the other domain in functional mode; resets of one domain alone
+in functional mode; long core resets, near-simultaneous releases and
+changes of ``test_mode`` in ``test_mode``; and scan shift.

@@ -42,7 +42,9 @@ domain's reset is stretched until the other domain has sampled it (see
 `Resets of one domain`_).
 
 Every flop has a synchronous reset or none. In ``test_mode`` the reset
-synchronizers are bypassed and the pins drive the internal resets directly.
+synchronizers are bypassed and the pins drive the internal resets directly. In
+the 1.2 GHz grade a reset of one domain alone in ``test_mode`` must last at
+least two ``pclk`` cycles (see `Resets of one domain`_).
 
 A reset acts at the ports once it has passed its synchronizer and, for the
 core, the register pipeline to the partitions. From the eighth ``clk`` edge
@@ -228,7 +230,9 @@ Scan
    * - ``test_mode``
      - in
      - 1
-     - Bypasses the reset synchronizers.
+     - Bypasses the reset synchronizers. In the 1.2 GHz grade each domain
+       also takes the other domain's reset pin in place of the synchronized
+       view.
    * - ``scan_in``
      - in
      - 25
@@ -642,6 +646,32 @@ reset, so a reset of one domain alone neither replays nor invents a command.
      - An access that starts in the first ``pclk`` cycle after ``presetn``
        rises is held (``apb_pready`` low) until the domain is out of its
        internal reset, then completes normally.
+
+In ``test_mode`` the resets come from the pins without synchronizers, and
+the grades differ in what the crossings see of a reset of one domain alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Reset of one domain alone in ``test_mode``
+   * - 1.066 GHz (release 1.2)
+     - The other domain is not told of it. A status request or command that
+       is in flight when the reset comes can be lost at any clock period,
+       and ``STATUS`` may then keep a stale value until the next reset of
+       both domains.
+   * - 1.2 GHz (release 1.3)
+     - Each domain reads the other domain's reset pin through one flop of
+       its own clock, so its view lags the pin by at most one cycle of that
+       clock, and both ends of every crossing are held idle while it is
+       low. The pulse must last at least two ``pclk`` cycles (10 ns), for a
+       core reset too, because a shorter one can fall between two ``pclk``
+       edges and leave a crossing waiting. After such a pulse ``STATUS``
+       shows the core's state again.
+
+In functional mode the two grades behave alike at every port. The 1.2 GHz
+grade runs ``clk`` at 0.833 ns, and every figure in cycles above
+(latency, rate, reset widths and delays) is the same in ``clk`` cycles.
 
 Partition ports
 ---------------

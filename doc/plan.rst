@@ -597,3 +597,199 @@ Sign-off's DRC of the top runs the deck on a sample of windows, and the few
 windows that the ECO touches may fall outside it. The router's own check of
 the routed layout and sign-off's routing check cover the whole die, and the
 run record states which touched windows the deck's samples covered.
+
+Release 1.3: the 1.2 GHz grade
+------------------------------
+
+Release 1.3 is a speed grade of release 1.2 for SoCs with LPDDR5X-9600:
+``clk`` at 1.2 GHz (0.833 ns), so that eight updates a cycle, 256 bits,
+still match the write port of two x16 channels at 9600 MT/s (38.4 GB/s). It
+is a drop-in part. Function, register map, pins, outlines, pin places and
+orders, macro places, keep-out and slice orientations are those of release
+1.2 at every level, and one slice netlist and layout still serve all four
+copies. ``pclk`` (5 ns), the shift clock (10 ns), the uncertainties, the
+5% OCV and the corners are unchanged. Release 1.2 stays the 1.066 GHz grade.
+
+The grade is built from release 1.2's RTL, the RTL with the ECO's patch at
+every level, by a fresh synthesis and layout of all three levels at
+0.833 ns. ``make signoff-1200`` runs the Makefile again with ``GRADE=1200``,
+which gives the constraints ``CLOCK_PERIOD_PS=833``, reads the grade's
+settings over the release's and builds in ``build/grade_1200``. The
+configurations ``bin_slice_1200``, ``front_end_1200`` and ``uelzen_bin_1200``
+include each level's limits unchanged and add the grade's period as a goal.
+The bench is release 1.2's, run with ``+period_ns=0.833`` in all twelve
+runs.
+
+Gap
+~~~
+
+Release 1.2's final layouts were timed at 0.833 ns, each level by sign-off's
+timing check and the whole block flat (run record ``grade_1200``).
+
+.. list-table:: Release 1.2's layouts at 0.833 ns, SS
+   :header-rows: 1
+
+   * - Level
+     - Worst setup
+     - Failing endpoints
+     - Worst group
+   * - ``bin_slice``
+     - -48.1 ps
+     - 81 of 19,053
+     - write-combining tag compare to the eviction address register
+   * - ``front_end``
+     - -20.6 ps
+     - 4 of 5,156
+     - record FIFO count to the expander's row registers
+   * - ``uelzen_bin`` (partitions by their views)
+     - -34.0 ps, and the slice view's minimum period 0.889 ns
+     - 15 of 14,967
+     - scan engine's half select to the running sums
+   * - flat, both levels
+     - -56.0 ps; hold +32.1 ps SS and +10.1 ps FF
+     - 310
+     - slice registers (-56.0), slice clock gates (-44.5), bank read
+       enable (-41.7), top registers (-38.9), bank read data through the
+       forward and increment to the write data (-35.1), front end (-31.8)
+
+Hold, skew (56.0 ps SS, 29.6 ps FF) and the APB and shift paths do not
+depend on the core period. Two partition ports exceed their budget flat: the
+front end's ``scan_en`` and ``upd1_credit[1]``, each at 66.1% against 65%.
+
+Where the picoseconds come from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every failing path misses by less than 7% of the period, so the grade is
+closed by implementation. The levers, in the order used:
+
+* Vt. Logic cells of every Vt share one footprint, so SLVT gains speed at
+  no area. Release 1.2 uses 10.2% SLVT in the slice, 0.2% in the front end
+  and 6.4% at the top, against 35% allowed at each level.
+* Sizing and synthesis for 0.833 ns. The grade's own synthesis gives the
+  repair less to do than the release's netlist at the shorter period.
+* Clock gates. The scan enable reaches each clock gate's test enable from a
+  partition input at 65% of the period, and the gate's clock comes about
+  87 ps ahead of the registers' mean. The DC clock gates need 76 to 80 ps
+  of setup on that pin at SS, the others 40 to 45 ps, so the grade uses no
+  DC gate. On the grade's first slice layout the test enables were the
+  worst group (-36 ps), and the functional enables of the eviction gates
+  came next (-14 ps).
+* Scan enable. In ``func`` the scan enable is timed at the core period as
+  it stands, without exception, because no proof or bench assertion can show
+  that an input holds its value. Its net is buffered as a tree whose first
+  stages carry the clock gates.
+* SRAM read path. A bank reads in one cycle and forwards, increments and
+  writes back in the next. At 0.833 ns the read data has about 400 ps after
+  the macro's 10% derate. No register is added, because the forward is what
+  lets one tile take an update every cycle. This figure and the two bank
+  groups of the gap table rest on the typical-only SRAM view, so they are
+  estimates, and a slower SS macro would take its excess from this path.
+* Lane stations. Every lane and credit path crosses the die through exactly
+  one top station. No station is added, so the latency stays at 9 of 12
+  cycles and the credit loop unchanged.
+
+Budgets at 0.833 ns
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Budgets of the grade
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - At 0.833 ns
+   * - ``prim_``, top
+     - 40%
+     - 333 ps
+   * - ``axi_``, top
+     - 55%
+     - 458 ps
+   * - ``apb_``, ``irq``
+     - 40% of ``pclk``
+     - 2.0 ns
+   * - every port in ``shift``
+     - 40% of 10 ns
+     - 4.0 ns
+   * - partition inputs and outputs
+     - 65% outside (35%, 30%, 35%)
+     - 541 ps outside, 292 ps inside
+   * - top pin to a partition input (``scan_en``, ``scan_in``)
+     - 40% outside the block, 25% on the top, 35% inside
+     - 333, 208 and 292 ps
+
+The split between partitions stays 35%, 30% and 35%, because the lanes,
+the widest crossing, arrive at the slices by 44.6% of 0.833 ns on release
+1.2's top. A top register that drives a partition input has the whole 65%.
+Two inputs of the front end missed that on release 1.2's top at 0.833 ns:
+the credit return of slice 1 from its station (551 ps) and ``scan_en``
+(551 ps), and ``scan_in`` came within 5 ps (536 ps). The credit return is a
+wire across the die, which the grade's top can buffer or shorten by
+placement. ``scan_en`` and ``scan_in`` come from top pins with 40% of input
+delay, so the top keeps 25% (208 ps) for them, and release 1.2's top used
+218 ps on ``scan_en``. Only buffering can shorten that. The partitions'
+configurations of the grade give these budgets, and flat timing checks every
+one of the 2,603 ports against them in all four slice places.
+
+Figures the closure must reach
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Grade target
+   * - setup at SS, each level and flat
+     - +33.9, +50.9, +59.3; flat +49.0 ps
+     - 0 or better
+   * - hold at FF, each level and flat
+     - +9.8, +10.0, +14.4; flat +10.1 ps
+     - 0 or better, after the Vt and sizing changes
+   * - skew across both levels
+     - 56.0 ps
+     - 100 ps
+   * - SLVT share
+     - 10.2%, 0.2%, 6.4%
+     - 35% at each level
+   * - utilization, slice and front end
+     - 52.6% and 54.1%
+     - 51 to 53% and 53 to 55% on the release's outlines
+   * - power at TT, workload
+     - 268.8 mW
+     - about 300 mW expected (cell power scales with the clock; macro power
+       is the specification's and does not), recorded
+   * - static IR drop, summed over the top and worst partition
+     - 7.09 mV VDD, 11.99 mV VSS
+     - 15.75 mV a rail (2.5% of 0.63 V); about 13.5 mV VSS expected with
+       the cells' current scaled up by the clock (14.2 mV by the own
+       estimate), within the levels' 0.7% and 1.8%
+   * - latency and rate
+     - 9 cycles, 8.000 updates a cycle
+     - 12 cycles and 8, measured at 0.833 ns
+
+RTL patch of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's bench fails its ``core_reset`` run at every core period from
+0.800 to 0.926 ns, and passes from 0.933 ns on, where the phase of its own
+pulse happens to miss the fault. In ``test_mode`` the resets
+come from the pins, and release 1.2 held each domain's view of the other
+domain's reset at 0. After an APB reset pulse the core, which never saw
+that reset, kept waiting for the answer to a status request that the APB
+side had taken up while it was in reset, so ``STATUS`` stayed 0. The fault
+needs a request in flight when the pulse comes, which can happen at any
+period. No implementation change can mend a fault of function, so the grade
+carries one RTL patch (``grade/rtl_1200.patch``), which ``make`` applies
+after the ECO's patch. In ``test_mode`` each domain takes the other
+domain's reset pin in one flop of its own clock and reads that flop as its
+view of the other's reset, through the reset bypass wrapper, as the resets
+themselves are taken from the pins. One flop gives every reader of a view
+one value, where the raw pin reached the status sender's ``waiting`` and
+its request toggle 307 ps apart on the routed top, and it keeps the view
+ahead of the other side's toggles, which cross through two stages. Both
+ends of every crossing are then idle while the pin is low. A pulse shorter
+than two ``pclk`` cycles can still fall between two ``pclk`` edges, so the
+specification asks for that width in ``test_mode``. In functional mode the
+views are those of release 1.2, because the wrappers' select holds
+``test_mode`` at 0 and the two flops then see a constant 1. The bench
+passes unchanged at every period from 0.800 to 0.998 ns. Release 1.2 keeps
+its RTL, so its fault stands and is listed with its other weaknesses.
