@@ -6,6 +6,14 @@ source $platform_dir/setRC.tcl
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# layers of chosen nets, where the settings give them; buffers that repair
+# puts on such a net take the layers over
+if {[info exists net_layers]} {
+    foreach {nets layers} $net_layers {
+        set_net_routing -layers $layers [get_nets $nets]
+    }
+}
+
 # regions that hold chosen instances, where the settings give them
 if {![info exists placement_regions]} {
     set placement_regions {}
