@@ -36,6 +36,46 @@ netlist, parasitics and Liberty views change. Chain 24 holds the two new
 flops (298 flops against 296) in a new order, so its scan patterns must be
 made again from the release 1.2 netlist.
 
+The 1.2 GHz grade
+-----------------
+
+Release 1.3 is the same block with ``clk`` at 0.833 ns (1.2 GHz). Its pins,
+outline, LEF abstract of the top, keep-out, power pins and bump plan are
+those of release 1.2, so it drops into the same place. Its cells, wires,
+netlists, parasitics, GDS and Liberty views are its own, and ``make
+signoff-1200`` writes its hand-off views to ``build/grade_1200/handoff``,
+with a manifest that names the grade. Its functional constraints are those
+of release 1.2 with ``set clk_period 833.0``. ``pclk``, the shift clock, the
+uncertainties and the derates are unchanged.
+
+.. list-table:: Port timing of the 1.2 GHz grade in functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Input and output delay
+   * - ``prim_*``, and ``scan_en``, ``test_mode``, ``scan_in[23:0]``,
+       ``scan_out[23:0]``
+     - 40%, 333.2 ps
+   * - ``axi_*``
+     - 55%, 458.2 ps
+   * - ``apb_*``, ``irq``, ``scan_in[24]``, ``scan_out[24]``
+     - 40% of ``pclk``, 2.0 ns
+
+Power on the workload at TT rises with the clock, to 288.7 mW for the
+whole block against 268.8 mW (65.47 mW a slice and 21.54 mW for the front
+end, against 61.09 and 19.98 mW). The static drop at 0.7 V is
+0.717% / 1.393% (VDD / VSS) at the top and 0.382% / 0.605% in the front
+end, the worst partition, or 7.69 and 13.99 mV added, against 15.75 mV
+(run record ``grade_1200``, working build). Drop and timing figures rest on
+the typical-only SRAM views and are estimates.
+
+Two things differ for test and integration. Every scan chain was stitched
+again on the grade's placement, so scan patterns must be made from the
+grade's netlists; the top holds two more scan flops (29,686 with the
+partitions'). In ``test_mode`` a reset of one domain alone must last at
+least two ``pclk`` cycles (interface specification, section Resets of one
+domain).
+
 Outline and orientation
 -----------------------
 

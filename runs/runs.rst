@@ -331,3 +331,33 @@ commit.
      - 0
      - 3,656, 473, 3,633, 3,636 (sign-off); 34 cells added, 10 removed
      - ``release_1_2``
+   * - 1.2 GHz grade: release 1.2's layouts at 0.833 ns
+     - all three and flat
+     - timing only, sign-off and flat
+     - -48.1, -20.6, -34.0; flat -56.0
+     - flat 310 endpoints
+     - +9.8, +10.0, +14.4 (FF)
+     - not run
+     - not run
+     - as release 1.2
+     - ``grade_1200``
+   * - 1.2 GHz grade, runs 1 and 2 (release settings, then no DC clock gates)
+     - all three
+     - GDS; sign-off slack
+     - run 1 slice -32.0 (flow); run 2 +23.1, +28.1, +36.1 (sign-off)
+     - run 1 -1,132
+     - +9.6, +9.6, +14.1 (FF)
+     - 0 router violations
+     - not run
+     - 3,667.8, 492.2, 3,814.6 (flow)
+     - ``grade_1200``
+   * - 1.2 GHz grade, runs 3 to 7 (RTL patch, top settings)
+     - top
+     - GDS; sign-off slack, then whole sign-off of all three
+     - +0.7, +29.8, -23.7 (flow), -23.7 (flow), +11.9 (sign-off)
+     - run 5 -240.5 (flow)
+     - +13.9 (FF, run 7)
+     - 0 router violations
+     - 0
+     - 3,618.3, 472.3, 3,720.9 (sign-off, run 7)
+     - ``grade_1200``

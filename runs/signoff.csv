@@ -17,6 +17,24 @@ bin_slice,setup_slack_ns,0.034913
 bin_slice,synth_cells,15852
 bin_slice,timed_endpoints,32700
 bin_slice,wire_length_um,131046
+bin_slice_1200,bench_id_latency_cycles,9
+bin_slice_1200,bench_many_lines_latency_cycles,9
+bin_slice_1200,bench_pass1_updates_per_cycle,8
+bin_slice_1200,bench_pass2_updates_per_cycle,8
+bin_slice_1200,bench_screen_updates_per_cycle,2.69
+bin_slice_1200,bench_updates_per_cycle,8
+bin_slice_1200,cell_area_um2,3618.29
+bin_slice_1200,core_area_um2,8752.08
+bin_slice_1200,die_area_um2,9160.91
+bin_slice_1200,excepted_endpoints,0
+bin_slice_1200,exceptions,1
+bin_slice_1200,hold_slack_ns,0.009559
+bin_slice_1200,period_ns,0.833
+bin_slice_1200,power_mw,65.4695
+bin_slice_1200,setup_slack_ns,0.023071
+bin_slice_1200,synth_cells,15779
+bin_slice_1200,timed_endpoints,32700
+bin_slice_1200,wire_length_um,131580
 front_end,bench_id_latency_cycles,9
 front_end,bench_many_lines_latency_cycles,9
 front_end,bench_pass1_updates_per_cycle,8
@@ -35,6 +53,24 @@ front_end,setup_slack_ns,0.054118
 front_end,synth_cells,2208
 front_end,timed_endpoints,5156
 front_end,wire_length_um,18785.1
+front_end_1200,bench_id_latency_cycles,9
+front_end_1200,bench_many_lines_latency_cycles,9
+front_end_1200,bench_pass1_updates_per_cycle,8
+front_end_1200,bench_pass2_updates_per_cycle,8
+front_end_1200,bench_screen_updates_per_cycle,2.69
+front_end_1200,bench_updates_per_cycle,8
+front_end_1200,cell_area_um2,472.334
+front_end_1200,core_area_um2,1467.8
+front_end_1200,die_area_um2,1680.32
+front_end_1200,excepted_endpoints,0
+front_end_1200,exceptions,1
+front_end_1200,hold_slack_ns,0.00955
+front_end_1200,period_ns,0.833
+front_end_1200,power_mw,21.5406
+front_end_1200,setup_slack_ns,0.028097
+front_end_1200,synth_cells,2201
+front_end_1200,timed_endpoints,5156
+front_end_1200,wire_length_um,18056.2
 uelzen_bin,bench_id_latency_cycles,9
 uelzen_bin,bench_many_lines_latency_cycles,9
 uelzen_bin,bench_pass1_updates_per_cycle,8
@@ -54,6 +90,25 @@ uelzen_bin,setup_slack_ns,0.059306
 uelzen_bin,synth_cells,12313
 uelzen_bin,timed_endpoints,25960
 uelzen_bin,wire_length_um,253845
+uelzen_bin_1200,bench_id_latency_cycles,9
+uelzen_bin_1200,bench_many_lines_latency_cycles,9
+uelzen_bin_1200,bench_pass1_updates_per_cycle,8
+uelzen_bin_1200,bench_pass2_updates_per_cycle,8
+uelzen_bin_1200,bench_screen_updates_per_cycle,2.69
+uelzen_bin_1200,bench_updates_per_cycle,8
+uelzen_bin_1200,cell_area_um2,3720.86
+uelzen_bin_1200,core_area_um2,57274.9
+uelzen_bin_1200,die_area_um2,58320
+uelzen_bin_1200,excepted_endpoints,1354
+uelzen_bin_1200,exceptions,13
+uelzen_bin_1200,hold_slack_ns,0.013935
+uelzen_bin_1200,max_delays_ns,10.833
+uelzen_bin_1200,period_ns,0.833
+uelzen_bin_1200,power_mw,288.741
+uelzen_bin_1200,setup_slack_ns,0.011877
+uelzen_bin_1200,synth_cells,12400
+uelzen_bin_1200,timed_endpoints,25980
+uelzen_bin_1200,wire_length_um,260122
 uelzen_bin_eco,bench_id_latency_cycles,9
 uelzen_bin_eco,bench_many_lines_latency_cycles,9
 uelzen_bin_eco,bench_pass1_updates_per_cycle,8

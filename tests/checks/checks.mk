@@ -209,7 +209,7 @@ IR_LIMIT_PCT := 2.5
 IR_REPORT_TOP ?= build/signoff/uelzen_bin$(CONFIG_SUFFIX)/report.json
 IR_REPORTS_PARTITIONS ?= build/signoff/bin_slice$(CONFIG_SUFFIX)/report.json build/signoff/front_end$(CONFIG_SUFFIX)/report.json
 
-IR_COPIES := bin_slice 4 front_end 1
+IR_COPIES := bin_slice$(CONFIG_SUFFIX) 4 front_end$(CONFIG_SUFFIX) 1
 # the slow corner's supply, at which the specification states its targets
 IR_SUPPLY_MV := 630
 IR_SUM = tclsh tests/checks/ir_sum.tcl -copies "$(IR_COPIES)" -supply_mv $(IR_SUPPLY_MV)
