@@ -39,6 +39,9 @@ synth-uelzen_bin early-uelzen_bin: SIGNOFF_CORES = 8-11
 RTL_uelzen_bin = $(RTL_ECO)
 $(BUILD)/uelzen_bin/synth/inputs.sha: $(ECO_SRC)/rtl.done
 
+# every level's bench is the top's, from the patched copies
+$(foreach level,$(LEVELS),$(BUILD)/signoff-$(level)-early.sha): $(ECO_SRC)/rtl.done $(ECO_SRC)/bench.done
+
 grade-layout: $(foreach level,$(LEVELS),$(LAYOUT_FINAL_$(level)))
 
 # the release's final layouts, whose floorplan the grade keeps
