@@ -195,3 +195,10 @@ The front end's VSS drop rose from 0.419% to 0.605%, more than its power
 worst point; it stays within 0.7%. The top's mutant score fell from 93.3%
 to 90% with one new survivor, which no test at the ports can catch (README,
 open items). No gate-level simulation with delays was run on the RTL patch.
+
+CI from a fresh clone of ``51adc82`` with an empty home failed the grade's
+step: the early sign-off of ``uelzen_bin_1200`` found no patched bench file
+(16 of 17 steps, 938 s). With the early runs waiting for the patched copies
+(``8d31fc0``), CI from a fresh clone of that commit passed all 17 steps in
+961 s (16 minutes), the grade's syntheses, early sign-off and test-mode
+reset bench included.
