@@ -213,6 +213,8 @@ IR_COPIES := bin_slice$(CONFIG_SUFFIX) 4 front_end$(CONFIG_SUFFIX) 1
 # the slow corner's supply, at which the specification states its targets
 IR_SUPPLY_MV := 630
 IR_SUM = tclsh tests/checks/ir_sum.tcl -copies "$(IR_COPIES)" -supply_mv $(IR_SUPPLY_MV)
+# the broken inputs under tests/cases name the levels without a grade
+IR_SUM_CASES = tclsh tests/checks/ir_sum.tcl -copies "bin_slice 4 front_end 1" -supply_mv $(IR_SUPPLY_MV)
 
 # sign-off's drops of the top and of its worst partition, added per rail; the
 # own estimate is printed beside them
@@ -223,19 +225,20 @@ check-ir-sum:
 # 0.7 V but over 2.5% of 0.63 V, a missing report, and a top whose drop leaves
 # out the partitions' current
 check-ir-sum-fault:
-	! $(IR_SUM) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_over/$(level)/report.json) \
+	mkdir -p $(CHECKS)
+	! $(IR_SUM_CASES) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_over/$(level)/report.json) \
 	    | tee $(CHECKS)/ir_sum_fault.log
 	grep -q '^FAIL ir_sum: .*VDD 2.570%' $(CHECKS)/ir_sum_fault.log
-	! $(IR_SUM) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_low_supply/$(level)/report.json) \
+	! $(IR_SUM_CASES) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_low_supply/$(level)/report.json) \
 	    | tee $(CHECKS)/ir_sum_low_supply.log
 	grep -q '^FAIL ir_sum: .*VDD 2.380% (top 1.700% + bin_slice 0.680%), 16.66 mV' $(CHECKS)/ir_sum_low_supply.log
-	! $(IR_SUM) $(IR_LIMIT_PCT) $(CHECKS)/no_such/report.json tests/cases/ir_over/bin_slice/report.json \
+	! $(IR_SUM_CASES) $(IR_LIMIT_PCT) $(CHECKS)/no_such/report.json tests/cases/ir_over/bin_slice/report.json \
 	    tests/cases/ir_over/front_end/report.json | tee $(CHECKS)/ir_sum_missing.log
 	grep -q '^FAIL ir_sum: .*no_such/report.json is missing' $(CHECKS)/ir_sum_missing.log
-	! $(IR_SUM) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_no_current/$(level)/report.json) \
+	! $(IR_SUM_CASES) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_no_current/$(level)/report.json) \
 	    | tee $(CHECKS)/ir_sum_no_current.log
 	grep -q "^FAIL ir_sum: the top's drop carries 0.00 mW of blocks" $(CHECKS)/ir_sum_no_current.log
-	! $(IR_SUM) -crosscheck $(IR_DIR) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_over/$(level)/report.json) \
+	! $(IR_SUM_CASES) -crosscheck $(IR_DIR) $(IR_LIMIT_PCT) $(foreach level,uelzen_bin bin_slice front_end,tests/cases/ir_over/$(level)/report.json) \
 	    | tee $(CHECKS)/ir_sum_no_top.log
 	grep -q '^FAIL ir_sum: .*cross-check: .*names no top' $(CHECKS)/ir_sum_no_top.log
 	@echo "the check caught a summed drop over the limit, a sum over the limit at 0.63 V, a missing report, a top drop without the partitions' current, and a report that names no top for the own estimate"
