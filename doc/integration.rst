@@ -66,8 +66,8 @@ whole block against 268.8 mW (65.47 mW a slice and 21.54 mW for the front
 end, against 61.09 and 19.98 mW). The static drop at 0.7 V is
 0.717% / 1.393% (VDD / VSS) at the top and 0.382% / 0.605% in the front
 end, the worst partition, or 7.69 and 13.99 mV added, against 15.75 mV
-(run record ``grade_1200``, working build). Drop and timing figures rest on
-the typical-only SRAM views and are estimates.
+(run record ``grade_1200``, clean build of ``89c5c0a``). Drop and timing
+figures rest on the typical-only SRAM views and are estimates.
 
 Two things differ for test and integration. Every scan chain was stitched
 again on the grade's placement, so scan patterns must be made from the

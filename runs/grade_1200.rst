@@ -136,7 +136,7 @@ the grade's build in place gave release 1.1's three final DEFs and the
 ECO's top at their SHA-256 (``c12c3963...``, ``66433588...``,
 ``9b0f4537...``, ECO ``762d2cc2a865...``), from 49 layout runs.
 
-.. list-table:: Release 1.2 (clean build of ``341a8e1``) against the grade (working build of ``5497058``)
+.. list-table:: Release 1.2 against the grade, both from the clean build of the release commit ``89c5c0a`` (the grade's figures equal the working build's of ``5497058``)
    :header-rows: 1
 
    * - Figure
@@ -145,13 +145,19 @@ ECO's top at their SHA-256 (``c12c3963...``, ``66433588...``,
    * - setup at SS: slice, front end, top
      - +33.9, +50.9, +59.3 ps
      - +23.1, +28.1, +11.9 ps
+   * - setup at FF: slice, front end, top
+     - +141.3, +165.1, +217.4 ps
+     - +111.7, +129.7, +169.6 ps
+   * - hold at SS: slice, front end, top
+     - +31.6, +24.3, +37.9 ps
+     - +31.6, +23.9, +37.6 ps
    * - hold at FF: slice, front end, top
      - +9.8, +10.0, +14.4 ps
      - +9.6, +9.5, +13.9 ps
    * - flat setup; hold SS, FF
      - +49.0; +32.1, +10.1 ps
      - +29.4; +27.9, +10.1 ps
-   * - worst partition port
+   * - worst partition port, SS
      - front end ``scan_en`` 63.2% of 65%
      - front end ``scan_en`` 62.6% of 65%
    * - skew SS, FF
@@ -161,7 +167,7 @@ ECO's top at their SHA-256 (``c12c3963...``, ``66433588...``,
      - 10.2%, 0.2%, 6.4%
      - 14.2%, 0.3%, 6.8%
    * - cell area (sign-off): slice, front end, top
-     - 3,647.8, 478.4, 3,636.0 um2
+     - 3,656.4, 473.1, 3,636.0 um2
      - 3,618.3, 472.3, 3,720.9 um2
    * - utilization: slice, front end
      - 52.6%, 54.1%
@@ -169,8 +175,11 @@ ECO's top at their SHA-256 (``c12c3963...``, ``66433588...``,
    * - cells at synthesis: slice, front end, top
      - 15,852, 2,208, 12,337
      - 15,779, 2,201, 12,400
+   * - cells placed (sign-off): slice, front end, top
+     - 19,715, 2,947, 26,320
+     - 20,127, 2,944, 27,247
    * - wire length: slice, front end, top
-     - 131,046, 18,785, 254,100 um
+     - 131,166, 18,833, 254,100 um
      - 131,580, 18,056, 260,122 um
    * - power at TT: slice, front end, block
      - 61.09, 19.98, 268.8 mW
@@ -184,12 +193,20 @@ ECO's top at their SHA-256 (``c12c3963...``, ``66433588...``,
    * - DRC, LVS
      - 0, 0
      - 0, 0
+   * - mutants caught, all / control: slice, front end, top
+     - 100/95, 96.7/90 (86.7/90 by the top's bench alone), 93.3/95%
+     - 100/95, 96.7/90 (86.7/90 by the top's bench alone), 90/95%
    * - latency, rate
      - 9 cycles, 8.000
      - 9 cycles, 8.000 (bench at 0.832 ns)
 
-Not run: the clean run of the release commit with release 1.2 and the grade
-side by side, and ``signoff run --release`` on the grade's configurations.
+The release column's top is the ECO's configuration ``uelzen_bin_eco``.
+Until ``89c5c0a`` this table gave release 1.2's slice and front-end cell
+area and wire length as ``runs/signoff.csv`` holds them (3,647.8 and
+478.4 um2, 131,046 and 18,785 um), which are release 1.1's recorded
+figures from an earlier run of sign-off on the same layouts, not the
+clean build's; the clean build's report gives the figures above.
+
 The front end's VSS drop rose from 0.419% to 0.605%, more than its power
 (8%), because the grade's placement put a clock buffer of the SRAMs at the
 worst point; it stays within 0.7%. The top's mutant score fell from 93.3%
@@ -202,3 +219,79 @@ step: the early sign-off of ``uelzen_bin_1200`` found no patched bench file
 (``8d31fc0``), CI from a fresh clone of that commit passed all 17 steps in
 961 s (16 minutes), the grade's syntheses, early sign-off and test-mode
 reset bench included.
+CI from a fresh clone of ``89c5c0a`` with an empty home passed all 17
+steps in 878 s.
+
+Release 1.3
+-----------
+
+The release commit is ``89c5c0a``. It was cloned afresh beside the
+project's locked files, with an empty build folder, and ``make signoff``
+(release 1.2) and ``make signoff-1200`` (the grade) ran side by side from
+that one checkout, the grade on cores of its own::
+
+    make signoff
+    make signoff-1200 PNR_CPUS=1-4 SYNTH_CORES=1-4 SIM_CORES=1-4 EQUIV_CORES=1-4 \
+        EXPORT_CORES=1-4 CHECK_CORES=1,2 SIGNOFF_CORES=1-4 SIGNOFF_JOBS=4
+
+The whole sign-off runs of both took the build folder's lock in turn, one
+at a time. Both ended with status 0, release 1.2 in 224 minutes and the
+grade in 154::
+
+    SIGNOFF PASS bin_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS front_end: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS uelzen_bin: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS uelzen_bin_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    PASS ir_sum: sign-off's drops VDD 1.013% (top 0.659% + front_end 0.354%), 7.09 mV,
+         VSS 1.712% (top 1.293% + front_end 0.419%), 11.99 mV against 2.5% on every rail, and 15.75 mV
+
+    SIGNOFF PASS bin_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS front_end_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS uelzen_bin_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS ir_sum: sign-off's drops VDD 1.099% (top 0.717% + front_end_1200 0.382%), 7.69 mV,
+         VSS 1.999% (top 1.393% + front_end_1200 0.605%), 13.99 mV against 2.5% on every rail, and 15.75 mV
+
+The lock check passed in all seven runs, and the record check in each
+(the grade's runs against the rows that the working build wrote). On the
+grade's final layouts every own check passed and each fault run caught its
+broken input: the four-state reset check, the unit benches, the drop of
+each level and summed, flat timing at SS and FF at 0.833 ns (setup
++29.4 ps, hold +27.9 and +10.1 ps, skew 54.4 and 27.2 ps, 0 of 2,603
+partition ports over budget, the tightest the front end's ``scan_en`` at
+62.6% of 65% at SS and 53.7% at FF), scan shift through every chain
+(6,037, 829 and 29,686 flops), the floorplan check with utilization
+(52.0%, 54.0%) and SLVT share, the test-mode reset bench (157 cases; 102
+fail on release 1.2's reset control), the comparison of the grade's
+floorplan with release 1.2's final layouts of the same checkout, and the
+grade's hand-off views with their read-back and manifest. Release 1.2's
+own checks passed in the same way on its layouts.
+
+Both builds are the ones already recorded, file for file: release 1.1's
+three final DEFs (``c12c3963dd8a...`` top, ``66433588e856...`` slice,
+``9b0f45379044...`` front end) and the ECO's final top
+(``762d2cc2a865...``) have their SHA-256, and the grade's final DEFs
+(``28668e5c395f...`` slice, ``63b1377348ca...`` front end,
+``a081486e8c3a...`` top) are those of the working build of ``5497058``.
+Every figure in the grade's three reports equals that build's but the
+simulators' run times.
+
+Release runs
+------------
+
+``signoff run --release`` then ran on the grade's three configurations of
+that build, one at a time under the same lock, each in a folder of its own
+(``--out build/release_runs/NAME``), on four cores::
+
+    SIGNOFF PASS bin_slice_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS front_end_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS uelzen_bin_1200: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the lock and record checks passed in each. Their figures equal the
+whole runs' but the simulators' run times and the front end's mutant score,
+which the release run takes from the top's bench alone: 86.7% (26 of 30)
+against 85%, 90% of the control mutants, as in release 1.2. The report
+excerpts of the grade in ``signoff/reports/`` come from these runs.
+
+Release 1.2 itself was not changed: its release runs stand in the run
+record ``release_1_2``, and this build gave its four configurations SIGNOFF
+PASS again with the same final DEFs.

@@ -361,3 +361,16 @@ commit.
      - 0
      - 3,618.3, 472.3, 3,720.9 (sign-off, run 7)
      - ``grade_1200``
+   * - release 1.3 (grade), clean build of ``89c5c0a`` (release commit) beside release 1.2's
+     - all three, and release 1.2's four configurations
+     - GDS; whole sign-off PASS with the lock check at all seven
+       configurations, every own check and fault run passed in both builds,
+       then ``--release`` on the grade's three
+     - +23.1, +28.1, +11.9 (sign-off)
+     - 0
+     - +9.6, +9.5, +13.9 (FF, sign-off)
+     - 0 router violations
+     - 0
+     - 3,618.3, 472.3, 3,720.9 (sign-off); final DEFs equal to the working
+       build of ``5497058``
+     - ``grade_1200``
