@@ -295,3 +295,6 @@ excerpts of the grade in ``signoff/reports/`` come from these runs.
 Release 1.2 itself was not changed: its release runs stand in the run
 record ``release_1_2``, and this build gave its four configurations SIGNOFF
 PASS again with the same final DEFs.
+
+CI from a fresh clone of ``c9037f7``, which adds these records, with an
+empty home passed all 17 steps in 1,128 s (19 minutes).
