@@ -203,9 +203,12 @@ ECO's top at their SHA-256 (``c12c3963...``, ``66433588...``,
 The release column's top is the ECO's configuration ``uelzen_bin_eco``.
 Until ``89c5c0a`` this table gave release 1.2's slice and front-end cell
 area and wire length as ``runs/signoff.csv`` holds them (3,647.8 and
-478.4 um2, 131,046 and 18,785 um), which are release 1.1's recorded
-figures from an earlier run of sign-off on the same layouts, not the
-clean build's; the clean build's report gives the figures above.
+478.4 um2, 131,046 and 18,785 um). Those rows were written at ``c82798c``
+by a sign-off run before release 1.0, and the record checks of release
+1.2's release runs and of this clean build passed against them; they are not the
+clean build's figures, which its reports give above. The rows were left as
+they stand, since rewriting them needs ``--record`` runs of release 1.2's
+configurations.
 
 The front end's VSS drop rose from 0.419% to 0.605%, more than its power
 (8%), because the grade's placement put a clock buffer of the SRAMs at the
@@ -219,6 +222,7 @@ step: the early sign-off of ``uelzen_bin_1200`` found no patched bench file
 (``8d31fc0``), CI from a fresh clone of that commit passed all 17 steps in
 961 s (16 minutes), the grade's syntheses, early sign-off and test-mode
 reset bench included.
+
 CI from a fresh clone of ``89c5c0a`` with an empty home passed all 17
 steps in 878 s.
 
