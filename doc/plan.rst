@@ -793,3 +793,86 @@ views are those of release 1.2, because the wrappers' select holds
 ``test_mode`` at 0 and the two flops then see a constant 1. The bench
 passes unchanged at every period from 0.800 to 0.998 ns. Release 1.2 keeps
 its RTL, so its fault stands and is listed with its other weaknesses.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 is the 1.2 GHz grade as it would go to tape-out. Every level
+carries groups of spare cells in its base layers, so that a late fix can be
+made in metal alone. The size of a group follows from the fixes that a team
+expects. Release 1.2's interrupt change took 28 logic cells, two flops and
+four hold buffers at the top, and the status fix of this release takes one
+flop and three gates. A group holds two inverters, two buffers, two hold
+buffers (``BUFx2`` RVT, the cell that hold repair uses), two NAND2, two
+NOR2, one AOI21, one OAI21, one XOR2, one scan flop and one spare TIEHI,
+all LVT but the hold buffers, with a TIELO that ties every input of the
+group. Its area is 1.59 um2. The front end's group has one buffer, one hold
+buffer, one NAND2 and one NOR2 (1.09 um2), because the front end has under
+one point of its utilization to give.
+
+.. list-table:: Spare groups by level
+   :header-rows: 1
+
+   * - Level
+     - Pitch
+     - Groups
+     - Area
+     - One point of utilization
+     - Farthest logic cell, plan
+   * - ``bin_slice``
+     - 20 um
+     - 22
+     - 35 um2
+     - 70.7 um2
+     - 24 um
+   * - ``front_end``
+     - 26 um
+     - 3
+     - 3.3 um2
+     - 9.1 um2
+     - 25 um
+   * - ``uelzen_bin``
+     - 20 um
+     - 57
+     - 91 um2
+     - no target
+     - 30 um
+
+The slice's spares take half a point and the front end's 0.4 point, which
+leaves half a point and 0.6 point for the spread of repair between runs.
+In the working build of this release's layouts the slice ended at 52.3% and
+the front end at 54.6% (run record ``grade_1200``). A wire of 30 um on M2 or M3 adds about 5 fF and 1 kOhm, about
+8 ps behind an x1 driver at SS, or 1% of the period. Logic cells here are
+every placed cell but taps, fill, buffers and the spares themselves, since a
+fix of a repeater chain is a new buffering and not a new function.
+
+Groups are placed by ``flow/spares.tcl`` after global placement. The core is
+cut into squares of the pitch, and in each square the group takes the free
+place where the global placement left the least cell area within 3 um, with
+a small pull towards the square's centre. A place is free when it lies 1 um
+clear of every macro and partition, 2 um clear of every blockage and the
+core edge, and inside a clear square of 6 um (7.5 um at the top). The plain
+channels of the top (the west and east channels and the 8 um corridors
+beside the keep-out) are narrower than that square, so no group stands in
+them or in the keep-out. The spare gates carry ``dont_touch``. The spare
+flops do not, because the clock tree builder must reach them. Each takes
+the clock of the nearest working flop, and the top gives ``pclk`` to the
+four groups nearest the middle of the APB block, whose registers are the
+likeliest to change. The flops are stitched into the scan chains like any
+other flop, so a flop that a fix uses stays in its chain.
+
+The fix of this release is found by ``flow/eco_rewire.py``. The changed
+RTL's new register samples a signal of the routed netlist, and the script
+finds, among the readers of that signal and its complement, which must
+read the delayed copy, its OR with the signal, or its AND, so that every
+register input and output port of the routed top equals the changed RTL's
+synthesis on 524,288 random patterns (a read of one register with the two
+values apart comes about once in 30,000). For the status fix it moves nine
+readers: ``STATUS[8]`` reads the spare flop, and eight readers of the core's
+reset view read its OR with the flop, through a NAND2, an inverter and a
+NOR2. The metal stage (``flow/eco_metal.tcl``) takes the nearest free spare
+of each kind, on ``pclk`` for the flop, rewires, mends hold at the flop's
+data input with spare hold buffers alone, and routes the touched nets
+again. It stops with an error if any start cell was added, removed, moved,
+turned or resized. Sign-off's equivalence check compares its netlist with the
+patched RTL's synthesis.

@@ -19,7 +19,8 @@ PNR_STAGES = \
     5_pdn:pdn:4_taps:slow \
     6_scan:scan_swap:5_pdn:slow \
     7_global_place:global_place:6_scan:slow \
-    7_stitch:scan_stitch:7_global_place:slow \
+    $(if $(GRADE),7_spares:spares:7_global_place:slow) \
+    7_stitch:scan_stitch:$(if $(GRADE),7_spares,7_global_place):slow \
     8_detail_place:detail_place:7_stitch:slow \
     9_clock_tree:clock_tree:8_detail_place:slow_fast \
     10_global_route:global_route:9_clock_tree:slow_fast \
@@ -43,6 +44,7 @@ PNR_SECTION_4_taps = taps
 PNR_SECTION_5_pdn = taps
 PNR_SECTION_6_scan = taps
 PNR_SECTION_7_global_place = placement
+PNR_SECTION_7_spares = spares
 PNR_SECTION_7_stitch = scan
 PNR_SECTION_8_detail_place = scan
 PNR_SECTION_9_clock_tree = timing repair

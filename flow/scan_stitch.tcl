@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/scan_trace.tcl
-read_db $build_dir/7_global_place.odb
+# a level with spare cells stitches them too
+read_db $build_dir/[expr {[info exists spare_mix] ? "7_spares" : "7_global_place"}].odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
 
@@ -153,6 +154,41 @@ buffer_ports -inputs
 # Setup repair would take out a port buffer that costs time, such as those of
 # the raw resets, so the nets from the data inputs to their buffers are kept.
 set_dont_touch [get_nets -of_objects [all_inputs -no_clocks]]
+
+# A clock domain whose test enables have a tight bound, where the settings
+# name one, gets a branch of the enable of its own from the pin's buffer, so
+# that its registers do not hang at the end of the tree's longest chain.
+if {[info exists scan_enable_branches]} {
+    set port_loads [[[$block findBTerm scan_en] getNet] getITerms]
+    if {[llength $port_loads] != 1} {
+        error "scan_en drives [llength $port_loads] pins, not its port buffer alone"
+    }
+    set enable_net [[[[lindex $port_loads 0] getInst] findITerm Y] getNet]
+    foreach domain $scan_enable_branches {
+        set pins {}
+        foreach inst [$block getInsts] {
+            set scan_enable [$inst findITerm SE]
+            if {$scan_enable eq "NULL" || [$inst findITerm CLK] eq "NULL"} continue
+            if {[clock_root $inst] ne $domain} continue
+            lappend pins $scan_enable
+        }
+        set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+        set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+        set branch [odb::dbInst_create $block [[ord::get_db] findMaster $scan_enable_branch_buffer] "scan_en_branch_buffer_$domain"]
+        set branch_net [odb::dbNet_create $block "scan_en_branch_$domain"]
+        [$branch findITerm A] connect $enable_net
+        [$branch findITerm Y] connect $branch_net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $branch_net
+        }
+        $branch setLocation [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
+            [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+        $branch setPlacementStatus PLACED
+        puts "scan: enable branch of $domain drives [llength $pins] test enables"
+    }
+    global_connect
+}
 
 # long scan wires and the enable tree
 estimate_parasitics -placement

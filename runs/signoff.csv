@@ -23,18 +23,18 @@ bin_slice_1200,bench_pass1_updates_per_cycle,8
 bin_slice_1200,bench_pass2_updates_per_cycle,8
 bin_slice_1200,bench_screen_updates_per_cycle,2.69
 bin_slice_1200,bench_updates_per_cycle,8
-bin_slice_1200,cell_area_um2,3618.29
+bin_slice_1200,cell_area_um2,3640.23
 bin_slice_1200,core_area_um2,8752.08
 bin_slice_1200,die_area_um2,9160.91
 bin_slice_1200,excepted_endpoints,0
 bin_slice_1200,exceptions,1
-bin_slice_1200,hold_slack_ns,0.009559
+bin_slice_1200,hold_slack_ns,0.009679
 bin_slice_1200,period_ns,0.833
-bin_slice_1200,power_mw,65.4695
-bin_slice_1200,setup_slack_ns,0.023071
+bin_slice_1200,power_mw,65.562
+bin_slice_1200,setup_slack_ns,0.018464
 bin_slice_1200,synth_cells,15779
-bin_slice_1200,timed_endpoints,32700
-bin_slice_1200,wire_length_um,131580
+bin_slice_1200,timed_endpoints,32766
+bin_slice_1200,wire_length_um,133233
 front_end,bench_id_latency_cycles,9
 front_end,bench_many_lines_latency_cycles,9
 front_end,bench_pass1_updates_per_cycle,8
@@ -59,18 +59,18 @@ front_end_1200,bench_pass1_updates_per_cycle,8
 front_end_1200,bench_pass2_updates_per_cycle,8
 front_end_1200,bench_screen_updates_per_cycle,2.69
 front_end_1200,bench_updates_per_cycle,8
-front_end_1200,cell_area_um2,472.334
+front_end_1200,cell_area_um2,477.962
 front_end_1200,core_area_um2,1467.8
 front_end_1200,die_area_um2,1680.32
 front_end_1200,excepted_endpoints,0
 front_end_1200,exceptions,1
-front_end_1200,hold_slack_ns,0.00955
+front_end_1200,hold_slack_ns,0.010211
 front_end_1200,period_ns,0.833
-front_end_1200,power_mw,21.5406
-front_end_1200,setup_slack_ns,0.028097
+front_end_1200,power_mw,21.6049
+front_end_1200,setup_slack_ns,0.041171
 front_end_1200,synth_cells,2201
-front_end_1200,timed_endpoints,5156
-front_end_1200,wire_length_um,18056.2
+front_end_1200,timed_endpoints,5165
+front_end_1200,wire_length_um,18211.6
 uelzen_bin,bench_id_latency_cycles,9
 uelzen_bin,bench_many_lines_latency_cycles,9
 uelzen_bin,bench_pass1_updates_per_cycle,8

@@ -249,9 +249,11 @@ check-ir-sum-fault:
 FINAL_DEF_bin_slice ?= $(BUILD)/bin_slice/final.def
 FINAL_DEF_front_end ?= $(BUILD)/front_end/final.def
 FINAL_DEF_uelzen_bin ?= $(BUILD)/uelzen_bin/final.def
-FINAL_FAULTS_bin_slice := outline_area utilization slvt_share scan_chains
-FINAL_FAULTS_front_end := outline_area utilization slvt_share scan_chains
-FINAL_FAULTS_uelzen_bin := outline_area slvt_share scan_chains keepout_cells keepout_wires
+# a speed grade's broken copy also lacks the spare groups of one half
+FINAL_FAULTS_SPARES := $(if $(GRADE),spare_groups spare_reach)
+FINAL_FAULTS_bin_slice := outline_area utilization slvt_share scan_chains $(FINAL_FAULTS_SPARES)
+FINAL_FAULTS_front_end := outline_area utilization slvt_share scan_chains $(FINAL_FAULTS_SPARES)
+FINAL_FAULTS_uelzen_bin := outline_area slvt_share scan_chains keepout_cells keepout_wires $(FINAL_FAULTS_SPARES)
 
 define final_floorplan_rules
 check-floorplan-final-$1: PNR_CPUS = $(CHECK_CORES)

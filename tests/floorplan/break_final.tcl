@@ -11,7 +11,8 @@ set tech [ord::get_db_tech]
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock] && ![$master isFiller] && ![regexp {^(DECAP|TAPCELL|FILLER)} [$master getName]]} {
+    if {![$master isBlock] && ![$master isFiller] && ![regexp {^(DECAP|TAPCELL|FILLER)} [$master getName]]
+            && ![string match spare_* [$inst getName]]} {
         lappend cells $inst
     }
 }
@@ -47,6 +48,40 @@ if {$::env(LEVEL) ne "uelzen_bin"} {
         }
         incr removed
     }
+}
+
+# A speed grade loses every spare group whose tie cell lies in the south half
+# of the core. The spares and their tie nets carry dont_touch, which would
+# refuse the edit, so it is cleared first.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set core [$block getCoreArea]
+    set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+    set south {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_g(\d+)_tielo$} [$inst getName] -> group] && [[$inst getBBox] yCenter] < $middle} {
+            lappend south $group
+        }
+    }
+    foreach net [$block getNets] {
+        if {[regexp {^spare_g(\d+)_} [$net getName] -> group] && $group in $south} {
+            $net setDoNotTouch 0
+        }
+    }
+    set spares_removed 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_g(\d+)_} [$inst getName] -> group] && $group in $south} {
+            $inst setDoNotTouch 0
+            odb::dbInst_destroy $inst
+            incr spares_removed
+        }
+    }
+    foreach group $south {
+        set net [$block findNet spare_g${group}_tie]
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "break: $spares_removed spares of [llength $south] groups in the south half removed"
 }
 
 # at the top, a buffer and a signal wire in the keep-out

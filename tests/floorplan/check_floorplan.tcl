@@ -1,7 +1,9 @@
 source $::env(FLOW_DIR)/load.tcl
 set limits_file signoff/$level.limits.toml
 
-# targets of the plan: utilization in percent, pin sides with the band corner of each side
+# targets of the plan: utilization in percent, pin sides with the band corner of
+# each side, and by speed grade the least number of spare groups, their reach in
+# um and the mix of one group
 set targets {
     bin_slice {
         utilization 52
@@ -11,6 +13,9 @@ set targets {
             {ports {evict_* list_*} edge right near bottom}
             {ports {clk rst_n ctl_* sts_* scan_*} edge bottom near ends}
         }
+        spares {
+            1200 {groups 20 reach 24.0 mix {inv 2 buf 2 hold 2 nand2 2 nor2 2 aoi21 1 oai21 1 xor2 1 flop 1 tiehi 1}}
+        }
     }
     front_end {
         utilization 54
@@ -18,6 +23,9 @@ set targets {
         sides {
             {ports {prim_*} edge left near any}
             {ports {upd*} edge right near any}
+        }
+        spares {
+            1200 {groups 3 reach 25.0 mix {inv 2 buf 1 hold 1 nand2 1 nor2 1 aoi21 1 oai21 1 xor2 1 flop 1 tiehi 1}}
         }
     }
     uelzen_bin {
@@ -27,6 +35,9 @@ set targets {
             {ports {axi_*} edge right near any}
             {ports {apb_* irq clk} edge bottom near any}
             {ports {pclk presetn rst_n test_mode scan_*} edge bottom near any}
+        }
+        spares {
+            1200 {groups 50 reach 30.0 mix {inv 2 buf 2 hold 2 nand2 2 nor2 2 aoi21 1 oai21 1 xor2 1 flop 1 tiehi 1}}
         }
     }
 }
@@ -635,6 +646,296 @@ if {$level eq "uelzen_bin"} {
             [expr {[microns $die_x0] + $c0 * $unit}] [expr {[microns $die_y0] + $r0 * $unit}] \
             [expr {[microns $die_x0] + $c1 * $unit}] [expr {[microns $die_y0] + $r1 * $unit}]]
     }
+}
+
+# spare cells
+
+# the first few names of a list, for a result line
+proc first_of {items} {
+    return [expr {$items eq {} ? "" : " ([join [lrange $items 0 4] ", "])"}]
+}
+
+proc centre_of {object} {
+    lassign [box_of $object] x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+# whether a net reaches scan inputs alone, through repeaters
+proc scan_only {net} {
+    set pending [list $net]
+    set seen {}
+    while {$pending ne {}} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+                return 0
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match SDF* [$master getName]] && $pin eq "SI") || ([$master isBlock] && [string match scan_in* $pin])} continue
+            if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+                return 0
+            }
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend pending $next
+            }
+        }
+    }
+    return 1
+}
+
+if {![info exists ::env(GRADE)] || $::env(GRADE) eq ""} {
+    result SKIP spare_cells "the release's plan has no spare cells, so the spare checks were not run"
+} elseif {![dict exists $target spares $::env(GRADE)]} {
+    result FAIL spare_cells "no spare figures for grade $::env(GRADE) at $level"
+} else {
+    set plan [dict get $target spares $::env(GRADE)]
+    set mix [dict get $plan mix]
+    set families {
+        inv {^INVx} buf {^BUFx.*_L$} hold {^BUFx.*_R$} nand2 {^NAND2x} nor2 {^NOR2x} aoi21 {^AOI21x}
+        oai21 {^OAI21x} xor2 {^XOR2x} flop {^SDFHx} tiehi {^TIEHIx} tielo {^TIELOx}
+    }
+
+    # groups by name: spare_gNN_tielo and spare_gNN_<kind>_<index>
+    set ties {}
+    set members {}
+    set strays {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_g(\d+)_(.+)$} [$inst getName] -> group tail]} continue
+        if {$tail eq "tielo"} {
+            dict set ties $group $inst
+        } elseif {[regexp {^([a-z0-9]+)_\d+$} $tail -> kind]} {
+            dict lappend members $group [list $kind $inst]
+        } else {
+            lappend strays [$inst getName]
+        }
+    }
+    set orphans {}
+    foreach group [dict keys $members] {
+        if {![dict exists $ties $group]} {
+            lappend orphans spare_g$group
+        }
+    }
+    set group_count [dict size $ties]
+    check spare_groups [expr {$group_count >= [dict get $plan groups] && $orphans eq {}}] \
+        "$group_count groups with a tie cell, at least [dict get $plan groups] planned, [llength $orphans] groups without one[first_of $orphans]"
+
+    # each group against the mix
+    set totals {}
+    set off_mix {}
+    dict for {group tie} $ties {
+        set found {}
+        if {[dict exists $members $group]} {
+            foreach member [dict get $members $group] {
+                dict incr found [lindex $member 0]
+            }
+        }
+        foreach {kind count} $mix {
+            set have [expr {[dict exists $found $kind] ? [dict get $found $kind] : 0}]
+            dict incr totals $kind $have
+            if {$have != $count} {
+                lappend off_mix "spare_g$group $kind $have of $count"
+            }
+        }
+        foreach kind [dict keys $found] {
+            if {![dict exists $mix $kind]} {
+                lappend off_mix "spare_g$group $kind unplanned"
+            }
+        }
+    }
+    set summary [join [lmap {kind count} $mix {
+        format "%s %d of %d" $kind [expr {[dict exists $totals $kind] ? [dict get $totals $kind] : 0}] [expr {$count * $group_count}]
+    }] ", "]
+    check spare_kinds [expr {$group_count > 0 && $off_mix eq {} && $strays eq {}}] \
+        "$summary, [llength $off_mix] off the mix[first_of $off_mix], [llength $strays] unknown names[first_of $strays]"
+
+    set spares {}
+    dict for {group tie} $ties {
+        lappend spares [list $group tielo $tie]
+    }
+    dict for {group group_members} $members {
+        foreach member $group_members {
+            lappend spares [list $group {*}$member]
+        }
+    }
+
+    # DEF carries no dont_touch. There the gates are held to the masters of the
+    # settings instead, which dont_touch would have kept.
+    set from_def [expr {[file extension $::env(DATABASE)] eq ".def"}]
+    set planned_masters {}
+    if {[info exists spare_mix] && [info exists spare_tie]} {
+        dict set planned_masters tielo $spare_tie
+        foreach {kind master count} $spare_mix {
+            dict set planned_masters $kind $master
+        }
+    }
+    set foreign {}
+    set loose {}
+    set gates 0
+    foreach spare $spares {
+        lassign $spare group kind inst
+        set master [[$inst getMaster] getName]
+        if {![dict exists $families $kind] || ![regexp [dict get $families $kind] $master]} {
+            lappend foreign "[$inst getName] $master"
+            continue
+        }
+        if {$kind eq "flop"} continue
+        incr gates
+        if {$from_def} {
+            if {![dict exists $planned_masters $kind] || [dict get $planned_masters $kind] ne $master} {
+                lappend loose "[$inst getName] $master"
+            }
+        } elseif {![$inst isDoNotTouch]} {
+            lappend loose [$inst getName]
+        }
+    }
+    set held [expr {$from_def ? "on the settings' masters (DEF carries no dont_touch)" : "with dont_touch"}]
+    check spare_masters [expr {$spares ne {} && $foreign eq {} && $loose eq {}}] \
+        "[llength $spares] spares, [llength $foreign] outside their kind's family[first_of $foreign], [expr {$gates - [llength $loose]}] of $gates gates $held[first_of $loose]"
+
+    # Inputs on the group's tie net, outputs open. A spare whose output drives
+    # something has been taken by an ECO, and a spare flop is used once its
+    # output reaches more than the scan chain.
+    set used {}
+    set tie_faults {}
+    set tied 0
+    foreach spare $spares {
+        lassign $spare group kind inst
+        set tie_name spare_g${group}_tie
+        if {$kind eq "tielo"} {
+            set net [[$inst findITerm L] getNet]
+            if {$net eq "NULL" || [$net getName] ne $tie_name} {
+                lappend tie_faults "[$inst getName] does not drive $tie_name"
+            }
+            continue
+        }
+        if {$kind eq "flop"} {
+            set output [[$inst findITerm QN] getNet]
+            set taken [expr {$output ne "NULL" && ![scan_only $output]}]
+            set inputs [list [$inst findITerm D]]
+        } else {
+            set taken 0
+            set inputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set taken 1
+                } elseif {[$iterm isInputSignal]} {
+                    lappend inputs $iterm
+                }
+            }
+        }
+        if {$taken} {
+            lappend used [$inst getName]
+            continue
+        }
+        set fault 0
+        foreach iterm $inputs {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $tie_name} {
+                lappend tie_faults "[$inst getName]/[[$iterm getMTerm] getName] on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+                set fault 1
+            }
+        }
+        if {!$fault} {
+            incr tied
+        }
+    }
+    check spare_ties [expr {$spares ne {} && $tie_faults eq {}}] \
+        "$tied spares tied and open, [llength $used] used[first_of $used], [llength $tie_faults] faults[first_of $tie_faults]"
+
+    # halos, placement blockages and, at the top, the plain channels
+    set obstacles {}
+    lassign $macro_halo halo_x halo_y
+    foreach inst $macros {
+        lassign [box_of $inst] x0 y0 x1 y1
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            set box [list [expr {$x0 - [$halo xMin]}] [expr {$y0 - [$halo yMin]}] [expr {$x1 + [$halo xMax]}] [expr {$y1 + [$halo yMax]}]]
+        } else {
+            set box [list [expr {$x0 - round($halo_x * $dbu)}] [expr {$y0 - round($halo_y * $dbu)}] \
+                [expr {$x1 + round($halo_x * $dbu)}] [expr {$y1 + round($halo_y * $dbu)}]]
+        }
+        lappend obstacles "halo of [$inst getName]" $box
+    }
+    foreach blockage [$block getBlockages] {
+        lappend obstacles "blockage" [box_of $blockage]
+    }
+    if {$level eq "uelzen_bin"} {
+        lassign $keepout kx0 ky0 kx1 ky1
+        lappend obstacles "west channel" [list $fx1 $fy0 $s0x0 $fy1]
+        lappend obstacles "east channel" [list [expr {max($s1x1, $s3x1)}] [expr {min($s1y0, $s3y0)}] $die_x1 [expr {max($s1y1, $s3y1)}]]
+        lappend obstacles "corridor west of the keep-out" [list $s0x1 $ky0 $kx0 $ky1]
+        lappend obstacles "corridor east of the keep-out" [list $kx1 $ky0 $s1x0 $ky1]
+    }
+    set misplaced {}
+    foreach spare $spares {
+        set inst [lindex $spare 2]
+        foreach {what box} $obstacles {
+            if {[overlaps [box_of $inst] $box]} {
+                lappend misplaced "[$inst getName] in $what"
+                break
+            }
+        }
+    }
+    check spare_places [expr {$spares ne {} && $misplaced eq {}}] \
+        "[llength $misplaced] of [llength $spares] spares in a halo, blockage or plain channel[first_of $misplaced]"
+
+    # A group stands where its tie cell stands, since the tie cell keeps
+    # dont_touch while placement may carry the flop several microns away.
+    set places {}
+    dict for {group tie} $ties {
+        dict set places $group [centre_of $tie]
+    }
+    set spread 0.0
+    set spread_name {}
+    foreach spare $spares {
+        lassign $spare group kind inst
+        if {![dict exists $places $group]} continue
+        lassign [dict get $places $group] gx gy
+        lassign [centre_of $inst] x y
+        if {hypot($x - $gx, $y - $gy) > $spread} {
+            set spread [expr {hypot($x - $gx, $y - $gy)}]
+            set spread_name [$inst getName]
+        }
+    }
+    if {$spares ne {}} {
+        result INFO spare_spread [format "farthest spare from its tie cell: %s, %.1f um" $spread_name [microns $spread]]
+    }
+
+    # reach: every placed logic cell to the nearest group
+    set reach 0.0
+    set farthest {}
+    set logic 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller] || ![$inst isPlaced]} continue
+        if {[regexp {^(TAP|FILLER|DECAP|BUF|HB|TIEHI|TIELO)} [$master getName]] || [string match spare_* [$inst getName]]} continue
+        incr logic
+        lassign [centre_of $inst] x y
+        set nearest {}
+        dict for {group place} $places {
+            set distance [expr {hypot($x - [lindex $place 0], $y - [lindex $place 1])}]
+            if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+                set nearest [list $distance $group]
+            }
+        }
+        if {$nearest ne {} && [lindex $nearest 0] > $reach} {
+            set reach [lindex $nearest 0]
+            set farthest [list [$inst getName] spare_g[lindex $nearest 1]]
+        }
+    }
+    set reach [microns $reach]
+    check spare_reach [expr {$logic > 0 && $places ne {} && $reach <= [dict get $plan reach]}] \
+        [format "%.1f um from %s to %s, at most %.1f um, over %d logic cells" $reach \
+            [lindex $farthest 0] [lindex $farthest 1] [dict get $plan reach] $logic]
 }
 
 puts [expr {$failures ? "floorplan check: $failures failed" : "floorplan check: passed"}]
