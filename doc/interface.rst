@@ -673,6 +673,15 @@ In functional mode the two grades behave alike at every port. The 1.2 GHz
 grade runs ``clk`` at 0.833 ns, and every figure in cycles above
 (latency, rate, reset widths and delays) is the same in ``clk`` cycles.
 
+Release 1.4 changes the 1.2 GHz grade at the APB port alone, so that the
+status copies hold their reset values whenever ``core_reset`` reads 1.
+``STATUS.core_reset`` rises and falls one ``pclk`` cycle later than in
+release 1.3, one cycle after the copies have cleared, and the register
+block treats the core as in reset until ``STATUS`` has shown the reset's
+end: a ``CMD`` write whose setup comes in that cycle ends with
+``apb_pslverr``, and the crossings stay idle one cycle longer. ``irq`` keeps
+its timing. Releases 1.2 and 1.3 keep the fault listed in the README.
+
 Partition ports
 ---------------
 

@@ -1,0 +1,118 @@
+include = "signoff/uelzen_bin.limits.toml"
+name = "uelzen_bin_1200_eco"
+design = "designs/uelzen_bin_1200_eco.json"
+
+# release 1.4: the status fix as a metal-only ECO on the grade's routed top
+# with spare cells, proved against the patched RTL's own synthesis
+[vars]
+grade = "build/grade_1200"
+
+[files]
+synth = "$grade/metal_eco/synth/synth.v"
+def = "$grade/metal_eco/final.def"
+gds = "$grade/metal_eco/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/uelzen_bin.func.sdc"]
+vars = { CLOCK_PERIOD_PS = "833" }
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.028]
+
+[[goal]]
+figure = "period_ns"
+max = 0.833
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/uelzen_bin.shift.sdc"]
+
+[[macro]]
+name = "bin_slice"
+lef = "$grade/bin_slice/abstract/bin_slice.lef"
+gds = "$grade/bin_slice/final.gds"
+lib = { slow = "$grade/bin_slice/abstract/bin_slice.slow.lib", typical = "$grade/bin_slice/abstract/bin_slice.typical.lib", fast = "$grade/bin_slice/abstract/bin_slice.fast.lib" }
+report = "build/signoff/bin_slice_1200/report.json"
+
+[[macro]]
+name = "front_end"
+lef = "$grade/front_end/abstract/front_end.lef"
+gds = "$grade/front_end/final.gds"
+lib = { slow = "$grade/front_end/abstract/front_end.slow.lib", typical = "$grade/front_end/abstract/front_end.typical.lib", fast = "$grade/front_end/abstract/front_end.fast.lib" }
+report = "build/signoff/front_end_1200/report.json"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+# Each partition's power on the workload from the grade's own whole sign-off
+# run (power_mw of bin_slice_1200 and front_end_1200, corner TT, run
+# test=workload), so that the top's static IR drop carries their current.
+[power]
+macro_mw.bin_slice = 65.47
+macro_mw.front_end = 21.54
+
+# release 1.2's outline, which the grade keeps
+[[goal]]
+figure = "die_area_um2"
+max = 59700
+
+# a metal-only change: the fix is made of spare cells alone
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+
+[frozen]
+start = "$grade/uelzen_bin/final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+reason = "a metal-only change on the grade's routed top: every base-layer cell, fill included, stays where it is, and the pins and outline are kept"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "asynchronous pins, each into the reset synchronizer of its own domain; in test_mode each is also taken by one flop of the other domain, which sees a constant 1 outside test_mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.cmd_request_toggle", "u_apb_regs.status_answer_toggle", "u_apb_regs.u_command_receiver.cmd_answer_toggle", "u_apb_regs.u_status_sender.status_request_toggle", "u_reset_control.apb_request", "u_reset_control.apb_reset", "u_reset_control.core_request", "u_reset_control.core_reset", "u_reset_control.u_apb_request_sync.stage2", "u_reset_control.u_core_request_sync.stage2"]
+reason = "command and status toggles and the reset handshake between pclk and clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.cmd_hold_code", "u_apb_regs.cmd_hold_list_addr", "u_apb_regs.cmd_hold_table_addr", "u_apb_regs.u_command_receiver.cmd_answer_accept", "u_apb_regs.u_status_sender.status_hold_*"]
+reason = "held from the toggle until its answer, and loaded only on the edge of the synchronized toggle"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awlen[1]", "axi_awlen[2]", "axi_awlen[3]", "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]", "axi_awsize", "axi_awburst", "axi_awid", "axi_awlock", "axi_awcache", "axi_awprot", "axi_awqos"]
+reason = "constant AXI fields, bursts of at most two beats, and address bits below the 32-byte beat"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "axi_bid[0]", "axi_bid[1]", "axi_bid[2]", "axi_bid[3]"]
+reason = "APB addresses are word addresses with the byte offset ignored, and every burst carries one AWID, so BID is not read"
