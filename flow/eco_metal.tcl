@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/load.tcl
 source $::env(FLOW_DIR)/summary.tcl
 source $::env(FLOW_DIR)/scan_trace.tcl
+source $::env(FLOW_DIR)/clock_root.tcl
 read_db $::env(ECO_START)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -67,28 +68,13 @@ proc distance {inst point} {
     return [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
 }
 
-# clock port behind the tree, gates and buffers of a flop
-proc clock_root {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {[$net getBTerms] eq {}} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            error "clock of [$inst getName] has no source"
-        }
-        set gate [$driver getInst]
-        set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$gate findITerm $input] getNet]
-    }
-    return [[lindex [$net getBTerms] 0] getName]
-}
-
 # the nearest free spare of a kind, and of a clock for a flop
 proc take_spare {kind point {clock ""}} {
     set best {}
     foreach inst [$::block getInsts] {
         if {![string match "spare_g*_${kind}_*" [$inst getName]] || ![is_free $inst]} continue
         if {[dict exists $::taken [$inst getName]]} continue
-        if {$clock ne "" && [clock_root $inst] ne $clock} continue
+        if {$clock ne "" && [[clock_root_net $inst] getName] ne $clock} continue
         set gap [distance $inst $point]
         if {$best eq {} || $gap < [lindex $best 0]} {
             set best [list $gap $inst]
@@ -154,7 +140,7 @@ foreach edit $edits {
     set flop [take_spare flop $readers_middle $clock]
     attach [$flop findITerm D] [find_net $signal]
     dict set made @flop [[$flop findITerm QN] getNet]
-    note "flop $register is [$flop getName], D from $signal, clock [clock_root $flop]"
+    note "flop $register is [$flop getName], D from $signal, clock [[clock_root_net $flop] getName]"
 }
 
 proc source_net {name} {

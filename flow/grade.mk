@@ -166,7 +166,7 @@ METAL_START_SUM := grade/eco_$(GRADE)/start.sha256
 metal-start: $(TOP)/final.def $(METAL_START_SUM)
 	sha256sum --check --strict $(METAL_START_SUM)
 
-METAL_STAGE_INPUTS = flow/eco_metal.tcl flow/eco_rewire.py flow/eco_patch.py flow/load.tcl flow/summary.tcl \
+METAL_STAGE_INPUTS = flow/eco_metal.tcl flow/clock_root.tcl flow/eco_rewire.py flow/eco_patch.py flow/load.tcl flow/summary.tcl \
     flow/scan_trace.tcl $(PNR_SETTINGS_uelzen_bin) constraints/uelzen_bin.func.sdc constraints/uelzen_bin.shift.sdc \
     $(METAL_ECO)/synth/synth.v $(METAL_START) $(TOP)/final.v $(TOP)/final.spef $(PNR_VIEWS_uelzen_bin)
 

@@ -29,6 +29,7 @@ PNR_STAGES = \
     13_finish:finish:12_route_eco:slow_fast
 
 # scripts that stages source besides their own
+PNR_SOURCES_7_spares = flow/clock_root.tcl
 PNR_SOURCES_7_stitch = flow/scan_trace.tcl
 PNR_SOURCES_9_clock_tree = flow/summary.tcl
 PNR_SOURCES_10_global_route = flow/summary.tcl

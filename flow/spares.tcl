@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/load.tcl
+source $::env(FLOW_DIR)/clock_root.tcl
 read_db $build_dir/7_global_place.odb
 read_sdc $::env(SDC)
 source $platform_dir/setRC.tcl
@@ -124,21 +125,6 @@ for {set y0 $cy0} {$y0 < $cy1} {incr y0 $pitch} {
 }
 if {[llength $centres] == 0} {
     error "no free place for a spare group"
-}
-
-# clock root net of a flop, up through clock gates and buffers
-proc clock_root_net {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {[$net getBTerms] eq {}} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            error "clock of [$inst getName] has no source"
-        }
-        set gate [$driver getInst]
-        set input [expr {[string match ICG* [[$gate getMaster] getName]] ? "CLK" : "A"}]
-        set net [[$gate findITerm $input] getNet]
-    }
-    return $net
 }
 
 set flops {}
