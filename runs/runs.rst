@@ -374,3 +374,15 @@ commit.
      - 3,618.3, 472.3, 3,720.9 (sign-off); final DEFs equal to the working
        build of ``5497058``
      - ``grade_1200``
+   * - spare cells and metal status fix, 1.2 GHz grade
+     - all three, and the metal ECO
+     - GDS; whole sign-off PASS at ``bin_slice_1200`` and
+       ``front_end_1200``; the top's failed on a netlist name and was not
+       run again; the ECO's equivalence failed
+     - +19.2, +39.0, +38.7 (flow)
+     - 0
+     - +9.9, +11.2, +15.0 (FF, flow)
+     - 0 router violations
+     - 0
+     - 3,698.1, 494.6, 3,943.0 (flow)
+     - ``spares_1200``
