@@ -39,7 +39,8 @@ Each reset must be held low for at least two cycles of its own clock, and
 both must be applied at power-up. Both clocks must run while either reset is
 applied and for 10 ``pclk`` cycles after it is released, because each
 domain's reset is stretched until the other domain has sampled it (see
-`Resets of one domain`_).
+`Resets of one domain`_). At other times either clock may be stopped. While
+one is stopped, a ``CMD`` write waits and the status copies are not renewed.
 
 Every flop has a synchronous reset or none. In ``test_mode`` the reset
 synchronizers are bypassed and the pins drive the internal resets directly. In
@@ -82,9 +83,11 @@ Primitive link (west edge)
 
 ``prim_ready`` is low during core reset, before a pass has been started,
 during the clear sweep of pass one, and from the edge that accepts a record
-with ``last`` set until the next pass is started. ``prim_valid`` and
-``prim_data`` must stay stable while ``prim_valid`` is high and
-``prim_ready`` is low.
+with ``last`` set until the next pass is started. A pass counts as started
+when the core takes the command, which can be before the ``CMD`` write ends,
+so records of pass two may be taken before ``apb_pready`` rises.
+``prim_valid`` and ``prim_data`` must stay stable while ``prim_valid`` is
+high and ``prim_ready`` is low.
 
 AXI4 write master (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -345,18 +348,23 @@ Software runs the block through the ``CMD`` register.
 1. ``CMD`` = 1 (start pass one) is accepted in the states IDLE, DONE1 and
    DONE2. It copies ``LIST_ADDR`` and ``TABLE_ADDR`` into the core. The
    slices clear every count, cursor, half total and overflow flag and empty
-   their write-combining buffers (128 cycles). Records are then accepted and
-   counted, until a record with ``last`` is accepted.
+   their write-combining buffers (128 cycles). ``prim_ready`` rises at most
+   150 ``clk`` cycles after the ``pclk`` edge that samples the setup phase of
+   the accepted write. Records are then accepted and counted, until a record
+   with ``last`` is accepted.
 2. When pass one has drained, the scan runs. It reads the eight half totals,
    forms the region offsets, then in 512 steps reads the counts of tile t in
    all four slices, writes their bases as cursors and writes the table beat of
-   step t. When every table burst has its response, the state is DONE1.
+   step t. When every table burst has its response, the state is DONE1, at
+   most eight ``clk`` cycles after the handshake of the pass's last response
+   and after the flags that its responses set.
 3. ``CMD`` = 2 (start pass two) is accepted in DONE1 only. It copies the
    settings again. Records are accepted, and each update writes its ID at its
    tile's cursor, increments the cursor and decrements the count. When a
    record with ``last`` has been accepted and the pass has drained, every
    buffered line is flushed. When every burst has its response, the state is
-   DONE2.
+   DONE2, after the flags that its responses set. A ``STATUS`` read that
+   shows DONE1 or DONE2 therefore also shows the pass's ``axi_error``.
 
 A pass has drained when the record with ``last`` has been expanded, every
 lane holds all 16 credits, and every slice has reported idle for at least
@@ -435,16 +443,20 @@ Requests that meet
        from the record with ``last`` until the next start is accepted.
    * - Two eviction sources on the write master
      - The merged stream of slices 0 and 2 gets two grants in four, slices 1
-       and 3 one each. A burst's beats are never interleaved with another's.
+       and 3 one each. A grant is one burst. While all three sources wait,
+       bursts go in the repeating order merged stream, slice 1, merged
+       stream, slice 3. A burst's beats are never interleaved with another's.
        The order of bursts from different slices is free.
    * - APB write to ``CMD``
-     - ``apb_pready`` stays low until the core has answered. A rejected
+     - ``apb_pready`` stays low until the core has answered. It has at most
+       four wait states while neither reset is applied. A rejected
        command, or one issued while the core is in reset, ends with
        ``apb_pslverr`` and changes nothing.
    * - APB read of core status
      - Returns a copy of the core state taken at most 16 ``pclk`` cycles
-       earlier. After either reset it returns the reset values until the
-       first status transfer after the reset arrives (see `Registers`_).
+       before the edge that ends the read's setup phase. After either reset
+       it returns the reset values until the first status transfer after the
+       reset arrives (see `Registers`_).
 
 Registers
 ---------
@@ -523,6 +535,11 @@ Reserved bits must be written as 0.
      - 0
      - Updates dropped for overflow since the last accepted start.
 
+``RECORDS`` and ``BURSTS`` count a record or a response within four ``clk``
+cycles of its handshake. ``DROPPED`` counts an update within eight ``clk``
+cycles of the edge on which the core would set ``overflow`` for it (see
+`Interrupt`_).
+
 .. list-table:: ``STATUS.state``
    :header-rows: 1
 
@@ -548,7 +565,9 @@ core reset, and are sticky otherwise. From the end of an accepted ``CMD``
 write, ``STATUS`` shows the new pass, both flags read 0 and the counters
 read 0. A status transfer that arrives on the edge that ends the write is
 dropped, and so is the next one, because its snapshot may predate the
-start. ``core_reset`` is 1 while the APB domain sees the core in reset.
+start. ``core_reset`` is 1 while the APB domain sees the core in reset,
+that is, in functional mode, from the seventh ``pclk`` edge after ``rst_n``
+falls until at most ten ``pclk`` cycles after it rises.
 While it is 1 the APB domain's copies of the core status are held at their
 reset values, and the next transfer after it carries a snapshot taken after
 the core's reset. After an APB reset the copies hold their reset values
@@ -629,8 +648,10 @@ reset, so a reset of one domain alone neither replays nor invents a command.
        registers keep their values. The core's ``overflow`` and
        ``axi_error`` clear, and the APB domain's status copies are held at
        their reset values while ``core_reset`` reads 1, so no cause of
-       ``irq`` holds. A ``CMD`` write that is waiting, or whose setup phase
-       comes while ``core_reset`` reads 1, ends with ``apb_pslverr``. A write whose
+       ``irq`` holds. ``RECORDS``, ``BURSTS`` and ``DROPPED`` read 0 until
+       the next accepted start. A ``CMD`` write that is waiting, or whose
+       setup phase comes while ``core_reset`` reads 1, ends with
+       ``apb_pslverr``. A write whose
        command the core accepted just before the reset reached it may end
        with OKAY or ``apb_pslverr``, and the reset abandons that pass either
        way. Reads work.
@@ -639,13 +660,16 @@ reset, so a reset of one domain alone neither replays nor invents a command.
        ``apb_pready`` stays low. The core carries on with the settings
        it copied at the start, so a running pass completes at the right
        addresses. No command is replayed or invented when APB reset ends.
+       A ``CMD`` write that the reset cuts after its setup phase starts its
+       pass once or not at all.
    * - First access after core reset
      - ``prim_ready`` stays low until a start is accepted and its clear has
        ended. The AXI master offers nothing until then.
    * - First access after APB reset
      - An access that starts in the first ``pclk`` cycle after ``presetn``
        rises is held (``apb_pready`` low) until the domain is out of its
-       internal reset, then completes normally.
+       internal reset, at most ten ``pclk`` cycles after ``presetn`` rises,
+       then completes normally.
 
 In ``test_mode`` the resets come from the pins without synchronizers, and
 the grades differ in what the crossings see of a reset of one domain alone:

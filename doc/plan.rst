@@ -169,9 +169,12 @@ because every bank and every lane takes one update a cycle. Pass two is bound
 by the write port: eight IDs a cycle are 32 bytes, one AXI beat a cycle, so
 it reaches eight only while every evicted line is full. Region ordering makes
 that true for a stream of coherent small primitives, the normal binning
-load. Screen-sized boxes touch every tile of a half between two IDs of one
-tile, so each ID leaves in a line of its own and pass two falls to about one
-update a cycle. That case is measured by the testbench and reported.
+load. A stream of whole-screen boxes touches every tile of a half between
+two IDs of one tile, so each ID leaves in a beat of its own and pass two
+falls to about one update a cycle (0.995 measured with eight such boxes).
+Fewer boxes reach more, because one box then writes the IDs of several
+neighbouring tiles into one beat. The testbench measures such a case and
+reports it.
 
 Memories
 --------
@@ -197,7 +200,9 @@ Memories
      - 8
 
 Each macro stands behind a wrapper (``sram_128x64``, and ``sram_64x64`` for
-a buffer of 8 or 16 lines). The
+a buffer of 8 or 16 lines). A wrapper writes the bits that ``write_mask``
+selects on the edge with ``write_enable``, and returns the addressed word on
+the edge after ``read_enable``, holding it while ``read_enable`` is low. The
 simulation models are the project's own and return X on a read that meets a
 write to the same word in the same cycle, so the design never depends on that
 case. Clock gates (ICGx1 with its test enable from ``scan_en``) and
