@@ -1,7 +1,7 @@
 SIM_CORES ?= 11-14
 SIM_THREADS ?= 4
 SIM_DIR ?= $(BUILD)/sim
-BENCH_LIST := tests/bench/bench.f
+BENCH_LIST := $(BENCH_SRC)/tests/bench/bench.f
 BENCH_TOP := uelzen_bin_tb
 BENCH_DESIGN := designs/uelzen_bin.json
 
@@ -20,11 +20,11 @@ poppy_run = \
 	tail -n 1 $2; \
 	test $$status = 0 && test "$$(tail -n 1 $2)" = "BENCH PASS"
 
-sim:
+sim: $(BENCH_SRC)/bench.done
 	@mkdir -p $(SIM_DIR)
 	@$(call poppy_run,+test=$(TEST) +seed=$(SEED) $(PLUSARGS),$(SIM_DIR)/$(TEST).log)
 
-sim-all:
+sim-all: $(BENCH_SRC)/bench.done
 	@mkdir -p $(SIM_DIR)
 	@failed=""; \
 	for run in $(BENCH_RUNS); do \
@@ -38,11 +38,16 @@ sim-all:
 # the same bench two-state in Verilator, as sign-off builds it
 VERILATOR_DIR := $(SIM_DIR)/verilator
 
-$(VERILATOR_DIR)/bench: $(BENCH_LIST) $(BENCH_FILES) $(RTL_uelzen_bin) $(wildcard tests/bench/*.sv) tools/sim.mk
-	@mkdir -p $(VERILATOR_DIR)
-	taskset -c $(SIM_CORES) verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-		--timescale 1ns/1ps --top-module $(BENCH_TOP) --Mdir $(VERILATOR_DIR) -o bench -F $(BENCH_LIST) \
-		> $(VERILATOR_DIR)/build.log 2>&1 || { tail -n 30 $(VERILATOR_DIR)/build.log; exit 1; }
+# $(call verilate_bench,FILE_LIST,OBJECT_DIR,LOG)
+verilate_bench = mkdir -p $2 && taskset -c $(SIM_CORES) verilator --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	-Wno-UNOPTFLAT -Wno-TIMESCALEMOD --timescale 1ns/1ps --top-module $(BENCH_TOP) --Mdir $2 -o bench -F $1 > $3 2>&1 \
+	|| { tail -n 30 $3; exit 1; }
+
+# $(call bench_run,BENCH,PLUSARGS,LOG): one run, whose verdict the log holds
+bench_run = taskset -c $(firstword $(subst -, ,$(SIM_CORES))) $1 $2 > $3 2>&1 || true
+
+$(VERILATOR_DIR)/bench: $(BENCH_SRC)/bench.done $(BENCH_FILES) $(RTL_uelzen_bin) $(wildcard tests/bench/*.sv) tools/sim.mk
+	$(call verilate_bench,$(BENCH_LIST),$(VERILATOR_DIR),$(VERILATOR_DIR)/build.log)
 
 verilate: $(VERILATOR_DIR)/bench
 
