@@ -81,6 +81,8 @@ set_output_delay {*}$apb -min 0 [get_ports {scan_out[24]}]
 # raw resets
 # rst_n and presetn are asynchronous, and each reaches only the first stage
 # of its own reset synchronizer, bounded to one core period with no hold check.
+# rst_n also shuts prim_ready and the AXI valids through a gate at the ports,
+# inside the same bound with the ports' output delay.
 set raw_resets [get_ports {rst_n presetn}]
 set_max_delay -ignore_clock_latency -from $raw_resets $clk_period
 set_false_path -hold -from $raw_resets

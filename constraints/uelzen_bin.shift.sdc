@@ -83,9 +83,7 @@ set_input_delay {*}$apb -min 0 [get_ports presetn]
 
 # clock domain crossings
 # The toggle handshakes between pclk and clk pass synchronizers with their data
-# held, and in the 1.2 GHz grade each reset pin is also taken by one flop of
-# the other domain in test_mode, which reads it as an asynchronous input. Each
-# path is bounded to one shift period and has no hold check.
+# held, so each path is bounded to one shift period and has no hold check.
 set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $clk_period
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -11,10 +11,13 @@ needs: the merged GDS, the LEF abstract, Liberty at SS, TT and FF, the
 netlists and extracted parasitics of every level, the constraints of both
 modes and a manifest with checksums.
 
-Every figure below names the run that made it. The layouts are those of
-release 1.2: the partitions of release 1.1 and the top of release 1.1 with
-the interrupt ECO, built by ``make signoff`` from a clean checkout and
-recorded in the run record ``release_1_2``. Timing figures rest on SRAM
+Every figure below names the run that made it. The partitions are those of
+release 1.1, whose final DEFs every build gives again. The top is built from
+the RTL with the interrupt causes and the reset mends (run record
+``reset_mends``); figures of the top that name the run record ``release_1_2``
+were measured on release 1.2's top, which carried the interrupt change as an
+ECO, and were not measured again where the record ``reset_mends`` gives no
+new figure. Timing figures rest on SRAM
 views that are typical only, so they are estimates, and so are the power
 and IR-drop figures.
 
@@ -32,9 +35,9 @@ and reading it back (7 in release 1.2, 1 in release 1.1).
 
 The pins, the outline, the LEF abstract and the constraints are those of
 release 1.1, and so is every view of the partitions. The top's GDS,
-netlist, parasitics and Liberty views change. Chain 24 holds the two new
-flops (298 flops against 296) in a new order, so its scan patterns must be
-made again from the release 1.2 netlist.
+netlist, parasitics and Liberty views change. The top is laid out again
+with the reset mends, and its chains are stitched again on its placement, so
+the top's scan patterns must be made from its present netlist.
 
 The 1.2 GHz grade
 -----------------
@@ -71,10 +74,8 @@ figures rest on the typical-only SRAM views and are estimates.
 
 Two things differ for test and integration. Every scan chain was stitched
 again on the grade's placement, so scan patterns must be made from the
-grade's netlists; the top holds two more scan flops (29,686 with the
-partitions'). In ``test_mode`` a reset of one domain alone must last at
-least two ``pclk`` cycles (interface specification, section Resets of one
-domain).
+grade's netlists. Each level of the grade also holds groups of spare
+cells (design plan, section Spare cells), whose flops stand in the chains.
 
 Outline and orientation
 -----------------------
@@ -249,16 +250,17 @@ specification, section Clocks and resets:
      - Ports during the reset
      - After the reset
    * - ``rst_n``
-     - From the eighth ``clk`` edge after the fall, ``prim_ready``,
-       ``axi_awvalid`` and ``axi_wvalid`` are low. A running pass is
-       abandoned. APB registers keep their values and reads work. A
+     - ``prim_ready``, ``axi_awvalid`` and ``axi_wvalid`` are low on every
+       ``clk`` edge at which ``rst_n`` is low, and stay low after it rises
+       until the reset has reached the logic behind them, so no transfer of
+       the abandoned pass follows. A running pass is abandoned. APB registers keep their values and reads work. A
        ``CMD`` write that waits or arrives during the reset ends with
        ``apb_pslverr``.
      - ``prim_ready`` stays low and the AXI master offers nothing until a
        start is accepted and its clear sweep has ended.
    * - ``presetn``
-     - From the fourth ``pclk`` edge after the fall, ``apb_pready`` and
-       ``irq`` are low. APB registers return to their reset values. The
+     - From the third ``pclk`` edge after the fall no new transfer is
+       taken, and from the fourth ``apb_pready`` and ``irq`` are low. APB registers return to their reset values. The
        core finishes a running pass with the settings it copied at the
        start.
      - An access that starts in the first ``pclk`` cycle after the rise is
@@ -274,8 +276,10 @@ Test mode and scan
 
 ``test_mode`` must be 0 in functional mode, where the constraints hold it
 at 0. At 1 it bypasses the reset synchronizers, so that ``rst_n`` and
-``presetn`` drive the internal resets directly. A change of ``test_mode``
-while both reset pins are high resets nothing. ``scan_en`` must be 0 in
+``presetn`` drive the resets of their domains' logic directly, while the
+crossings between the domains keep the reset handshake. A change of
+``test_mode`` while both reset pins are high resets nothing once the last
+reset's handshake has ended, 10 ``pclk`` cycles after it. ``scan_en`` must be 0 in
 functional mode. At 1 every scan flop shifts and every clock gate is
 enabled. It is timed in functional mode too, since it reaches the test
 enable of every clock gate, and with ``scan_in`` it has the smallest

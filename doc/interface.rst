@@ -42,17 +42,27 @@ domain's reset is stretched until the other domain has sampled it (see
 `Resets of one domain`_). At other times either clock may be stopped. While
 one is stopped, a ``CMD`` write waits and the status copies are not renewed.
 
-Every flop has a synchronous reset or none. In ``test_mode`` the reset
-synchronizers are bypassed and the pins drive the internal resets directly. In
-the 1.2 GHz grade a reset of one domain alone in ``test_mode`` must last at
-least two ``pclk`` cycles (see `Resets of one domain`_).
+Every flop has a synchronous reset or none. In ``test_mode`` the pins drive
+the reset of each domain's logic directly, without synchronizers. The
+crossings between the domains keep the reset handshake of functional mode, so
+what the other domain sees of a reset is the same in both modes (see `Resets
+of one domain`_).
 
-A reset acts at the ports once it has passed its synchronizer and, for the
-core, the register pipeline to the partitions. From the eighth ``clk`` edge
-after ``rst_n`` falls, ``prim_ready``, ``axi_awvalid`` and ``axi_wvalid`` are
-low. From the fourth ``pclk`` edge after ``presetn`` falls, ``apb_pready`` and
-``irq`` are low. They stay low until the reset has ended. A change of ``test_mode`` while
-both reset pins are high resets nothing.
+``prim_ready``, ``axi_awvalid`` and ``axi_wvalid`` are low on every ``clk``
+edge at which ``rst_n`` is low, and after it rises they stay low until the reset has reached the logic
+behind them: the AXI valids until the core's internal reset has ended, and
+``prim_ready`` until a start has been accepted and its clear has ended. A
+pulse of any legal width therefore leaves no transfer of the abandoned pass at
+either port. An APB transfer whose setup phase is sampled from the third
+``pclk`` edge after ``presetn`` falls waits (``apb_pready`` low) until the APB
+domain is out of its internal reset. From the fourth ``pclk`` edge after
+``presetn`` falls, ``apb_pready`` and ``irq`` are low, and they stay low
+until that reset has ended. In ``test_mode`` the APB logic takes its reset from
+the pin, so ``apb_pready`` and ``irq`` are low from the first ``pclk`` edge
+after ``presetn`` falls, and accesses other than ``CMD`` writes complete
+without wait states from the first edge after it rises. A change of
+``test_mode`` while both reset pins are high and no reset handshake is under
+way (10 ``pclk`` cycles after the last reset) resets nothing.
 
 Top level ports (``uelzen_bin``)
 --------------------------------
@@ -233,9 +243,8 @@ Scan
    * - ``test_mode``
      - in
      - 1
-     - Bypasses the reset synchronizers. In the 1.2 GHz grade each domain
-       also takes the other domain's reset pin in place of the synchronized
-       view.
+     - Bypasses the reset synchronizers: each domain's logic takes its
+       reset from its pin (see `Resets of one domain`_).
    * - ``scan_in``
      - in
      - 25
@@ -566,11 +575,11 @@ write, ``STATUS`` shows the new pass, both flags read 0 and the counters
 read 0. A status transfer that arrives on the edge that ends the write is
 dropped, and so is the next one, because its snapshot may predate the
 start. ``core_reset`` is 1 while the APB domain sees the core in reset,
-that is, in functional mode, from the seventh ``pclk`` edge after ``rst_n``
-falls until at most ten ``pclk`` cycles after it rises.
-While it is 1 the APB domain's copies of the core status are held at their
-reset values, and the next transfer after it carries a snapshot taken after
-the core's reset. After an APB reset the copies hold their reset values
+that is, from the seventh ``pclk`` edge after ``rst_n`` falls until at most
+ten ``pclk`` cycles after it rises. While it is 1 the APB domain's copies of
+the core status are held at their reset values, so every read that shows
+``core_reset`` 1 shows them too. The next transfer after it carries a
+snapshot taken after the core's reset. After an APB reset the copies hold their reset values
 until the first transfer arrives, which carries a snapshot taken after the
 reset.
 
@@ -671,40 +680,26 @@ reset, so a reset of one domain alone neither replays nor invents a command.
        internal reset, at most ten ``pclk`` cycles after ``presetn`` rises,
        then completes normally.
 
-In ``test_mode`` the resets come from the pins without synchronizers, and
-the grades differ in what the crossings see of a reset of one domain alone:
+In ``test_mode`` the table holds with these differences, because each
+domain's logic leaves reset with its pin while the crossings keep the reset
+handshake:
 
-.. list-table::
-   :header-rows: 1
+* Both ends of every crossing stay idle from the pin's fall until the
+  handshake has ended, at most ten ``pclk`` cycles after the pin rises. A
+  ``CMD`` write waits (``apb_pready`` low) until then and then completes as
+  at other times. Other APB accesses complete at once.
+* ``STATUS.core_reset`` follows ``rst_n`` through a synchronizer of its own,
+  from the second or third ``pclk`` edge after each edge of the pin, and reads
+  0 in the first two ``pclk`` cycles after an APB reset. A core reset of at
+  least two ``pclk`` cycles shows in it, and a shorter one may not. A ``CMD`` write that is
+  waiting when ``rst_n`` falls ends with ``apb_pslverr`` by the fifth ``pclk``
+  edge after the fall.
+* After a reset of either domain alone, or of both, ``STATUS`` shows the
+  core's state again once the handshake has ended.
 
-   * - Grade
-     - Reset of one domain alone in ``test_mode``
-   * - 1.066 GHz (release 1.2)
-     - The other domain is not told of it. A status request or command that
-       is in flight when the reset comes can be lost at any clock period,
-       and ``STATUS`` may then keep a stale value until the next reset of
-       both domains.
-   * - 1.2 GHz (release 1.3)
-     - Each domain reads the other domain's reset pin through one flop of
-       its own clock, so its view lags the pin by at most one cycle of that
-       clock, and both ends of every crossing are held idle while it is
-       low. The pulse must last at least two ``pclk`` cycles (10 ns), for a
-       core reset too, because a shorter one can fall between two ``pclk``
-       edges and leave a crossing waiting. After such a pulse ``STATUS``
-       shows the core's state again.
-
-In functional mode the two grades behave alike at every port. The 1.2 GHz
+The two grades behave alike at every port. The 1.2 GHz
 grade runs ``clk`` at 0.833 ns, and every figure in cycles above
 (latency, rate, reset widths and delays) is the same in ``clk`` cycles.
-
-Release 1.4 changes the 1.2 GHz grade at the APB port alone, so that the
-status copies hold their reset values whenever ``core_reset`` reads 1.
-``STATUS.core_reset`` rises and falls one ``pclk`` cycle later than in
-release 1.3, one cycle after the copies have cleared, and the register
-block treats the core as in reset until ``STATUS`` has shown the reset's
-end: a ``CMD`` write whose setup comes in that cycle ends with
-``apb_pslverr``, and the crossings stay idle one cycle longer. ``irq`` keeps
-its timing. Releases 1.2 and 1.3 keep the fault listed in the README.
 
 Partition ports
 ---------------

@@ -771,43 +771,40 @@ Figures the closure must reach
      - 9 cycles, 8.000 updates a cycle
      - 12 cycles and 8, measured at 0.833 ns
 
-RTL patch of the grade
-~~~~~~~~~~~~~~~~~~~~~~
+Resets in test_mode
+~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's bench fails its ``core_reset`` run at every core period from
-0.800 to 0.926 ns, and passes from 0.933 ns on, where the phase of its own
-pulse happens to miss the fault. In ``test_mode`` the resets
-come from the pins, and release 1.2 held each domain's view of the other
-domain's reset at 0. After an APB reset pulse the core, which never saw
-that reset, kept waiting for the answer to a status request that the APB
-side had taken up while it was in reset, so ``STATUS`` stayed 0. The fault
-needs a request in flight when the pulse comes, which can happen at any
-period. No implementation change can mend a fault of function, so the grade
-carries one RTL patch (``grade/rtl_1200.patch``), which ``make`` applies
-after the ECO's patch. In ``test_mode`` each domain takes the other
-domain's reset pin in one flop of its own clock and reads that flop as its
-view of the other's reset, through the reset bypass wrapper, as the resets
-themselves are taken from the pins. One flop gives every reader of a view
-one value, where the raw pin reached the status sender's ``waiting`` and
-its request toggle 307 ps apart on the routed top, and it keeps the view
-ahead of the other side's toggles, which cross through two stages. Both
-ends of every crossing are then idle while the pin is low. A pulse shorter
-than two ``pclk`` cycles can still fall between two ``pclk`` edges, so the
-specification asks for that width in ``test_mode``. In functional mode the
-views are those of release 1.2, because the wrappers' select holds
-``test_mode`` at 0 and the two flops then see a constant 1. The bench
-passes unchanged at every period from 0.800 to 0.998 ns. Release 1.2 keeps
-its RTL, so its fault stands and is listed with its other weaknesses.
+Both grades build from one RTL. In ``test_mode`` each domain's logic takes
+its reset from its pin through the bypass wrapper, so that scan capture
+controls it, while the crossings between the domains keep the reset
+handshake of functional mode. Each pin reaches the other domain only
+through that handshake, whose requests and answers cross in two-flop
+synchronizers. A crossing's toggles clear only after the other side has
+answered, so its receiver is idle before the change arrives, and both ends
+of every crossing stay idle from the pin's fall until the handshake has
+ended, because the logic leaves reset with the pin, before the handshake
+has run. ``STATUS.core_reset`` takes ``rst_n`` through a synchronizer of its
+own on ``pclk``, which the APB reset clears, so that it falls two ``pclk``
+edges after the pin and a read in the first access after both resets shows
+the core out of reset.
 
-Spare cells (release 1.4)
--------------------------
+The core's internal reset reaches the write master on the fourth ``clk``
+edge after ``rst_n`` falls and the partitions two edges later, while a
+legal pulse lasts two cycles. The top therefore gates ``prim_ready`` and
+the AXI valids with the raw pin, and with the synchronized pin and the
+internal reset until the logic behind them is reset, and the APB block takes
+no transfer from the synchronized ``presetn`` on. The raw pin reaches only
+those gates and the first stages of its synchronizers.
 
-Release 1.4 is the 1.2 GHz grade as it would go to tape-out. Every level
+Spare cells
+-----------
+
+The 1.2 GHz grade is built as it would go to tape-out. Every level
 carries groups of spare cells in its base layers, so that a late fix can be
 made in metal alone. The size of a group follows from the fixes that a team
 expects. Release 1.2's interrupt change took 28 logic cells, two flops and
-four hold buffers at the top, and the status fix of this release takes one
-flop and three gates. A group holds two inverters, two buffers, two hold
+four hold buffers at the top, and a fix of the status read was mapped onto
+one spare flop and three spare gates. A group holds two inverters, two buffers, two hold
 buffers (``BUFx2`` RVT, the cell that hold repair uses), two NAND2, two
 NOR2, one AOI21, one OAI21, one XOR2, one scan flop and one spare TIEHI,
 all LVT but the hold buffers, with a TIELO that ties every input of the
@@ -866,18 +863,10 @@ four groups nearest the middle of the APB block, whose registers are the
 likeliest to change. The flops are stitched into the scan chains like any
 other flop, so a flop that a fix uses stays in its chain.
 
-The fix of this release is found by ``flow/eco_rewire.py``. The changed
-RTL's new register samples a signal of the routed netlist, and the script
-finds, among the readers of that signal and its complement, which must
-read the delayed copy, its OR with the signal, or its AND, so that every
-register input and output port of the routed top equals the changed RTL's
-synthesis on 524,288 random patterns (a read of one register with the two
-values apart comes about once in 30,000). For the status fix it moves nine
-readers: ``STATUS[8]`` reads the spare flop, and eight readers of the core's
-reset view read its OR with the flop, through a NAND2, an inverter and a
-NOR2. The metal stage (``flow/eco_metal.tcl``) takes the nearest free spare
-of each kind, on ``pclk`` for the flop, rewires, mends hold at the flop's
-data input with spare hold buffers alone, and routes the touched nets
-again. It stops with an error if any start cell was added, removed, moved,
-turned or resized. Sign-off's equivalence check compares its netlist with the
-patched RTL's synthesis.
+A metal-only fix is made by two scripts outside the build. ``flow/eco_rewire.py``
+finds which readers of a signal of the routed netlist must read a new
+register, its OR with the signal or its AND, so that every register input
+and output port equals the changed RTL's synthesis on random patterns, and
+``flow/eco_metal.tcl`` maps that logic onto the nearest free spares, mends
+hold with spare hold buffers alone, routes the touched nets again and stops
+if any start cell was added, removed, moved, turned or resized.

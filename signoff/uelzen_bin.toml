@@ -54,7 +54,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous pins, each into the reset synchronizer of its own domain"
+gated_by = ["u_reset_control.apb_reset"]
+reason = "asynchronous pins, each into the reset synchronizer of its own domain, which alone carries it to the other domain through the reset handshake; rst_n also goes through a second synchronizer on pclk for the test_mode view of STATUS, which the APB domain's own reset clears; rst_n also closes prim_ready and the AXI valids through a gate at those ports, which the fabric and the source read only on clk edges after their own reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -2,7 +2,10 @@ module apb_regs (
     input  wire         pclk,
     input  wire         apb_rst_n,
     input  wire         apb_cdc_rst_n,
+    input  wire         apb_cross_rst_n,
+    input  wire         apb_port_rst_n,
     input  wire         core_in_reset,
+    input  wire         core_reset_shown,
 
     input  wire         apb_psel,
     input  wire         apb_penable,
@@ -19,6 +22,7 @@ module apb_regs (
     input  wire         clk,
     input  wire         core_rst_n,
     input  wire         core_cdc_rst_n,
+    input  wire         core_cross_rst_n,
     input  wire         apb_in_reset,
 
     output wire         core_cmd_valid,
@@ -70,6 +74,8 @@ module apb_regs (
     reg         status_answer_toggle;
 
     reg         irq_enable;
+    reg         irq_overflow_enable;
+    reg         irq_axi_error_enable;
     reg [39:6]  list_addr;
     reg [39:6]  table_addr;
     reg         cmd_waiting;
@@ -92,16 +98,22 @@ module apb_regs (
     // transfer decode
     // a transfer is taken in whichever phase it is first seen out of reset, so one
     // whose setup fell inside the stretched reset still completes
+    // The port also stays shut from the synchronized pin on, because a short pulse
+    // can end before the internal reset has reached this block.
     wire [9:0] word = apb_paddr[11:2];
     wire mapped = word <= WORD_DROPPED;
-    wire start = apb_rst_n && apb_psel && !apb_pready && !cmd_waiting;
+    // In test_mode the logic leaves reset with the pin while a crossing may
+    // still be idle, and a CMD write waits for it.
+    wire core_blocked = core_in_reset || core_reset_shown;
+    wire cmd_hold = apb_pwrite && (word == WORD_CMD) && (!apb_cross_rst_n || (core_in_reset && !core_reset_shown));
+    wire start = apb_rst_n && apb_port_rst_n && apb_psel && !apb_pready && !cmd_waiting && !cmd_hold;
     wire finish = apb_psel && apb_penable && apb_pready;
     wire cmd_write = start && apb_pwrite && (word == WORD_CMD);
     wire cmd_code_valid = (apb_pwdata[1:0] == 2'd1) || (apb_pwdata[1:0] == 2'd2);
-    wire cmd_issue = cmd_write && cmd_code_valid && !core_in_reset;
+    wire cmd_issue = cmd_write && cmd_code_valid && !core_blocked;
 
     // crossing receivers
-    wire idle = !apb_rst_n || core_in_reset;
+    wire idle = !apb_rst_n || !apb_cross_rst_n || core_in_reset;
     wire answer_event = !idle && (answer_synced != answer_seen);
     wire status_event = !idle && (status_synced != status_seen);
     wire accepted = cmd_waiting && answer_event && cmd_answer_accept;
@@ -130,18 +142,25 @@ module apb_regs (
     end
 
     // read mux
+    // The copies clear on the pclk edge after the core's reset shows, so reads
+    // mask them while it shows.
+    wire [8:0]  status_shown = core_reset_shown ? 9'h100 : {1'b0, 2'd0, axi_error_copy, overflow_copy, 1'b0, state_copy};
+    wire [31:0] records_shown = core_reset_shown ? 32'd0 : records_copy;
+    wire [31:0] bursts_shown = core_reset_shown ? 32'd0 : bursts_copy;
+    wire [31:0] dropped_shown = core_reset_shown ? 32'd0 : dropped_copy;
+
     always @(*) begin
         case (word)
             WORD_ID: read_data = BLOCK_ID;
-            WORD_IRQ_EN: read_data = {31'd0, irq_enable};
-            WORD_STATUS: read_data = {23'd0, core_in_reset, 2'd0, axi_error_copy, overflow_copy, 1'b0, state_copy};
+            WORD_IRQ_EN: read_data = {29'd0, irq_axi_error_enable, irq_overflow_enable, irq_enable};
+            WORD_STATUS: read_data = {23'd0, status_shown};
             WORD_LIST_ADDR_LO: read_data = {list_addr[31:6], 6'd0};
             WORD_LIST_ADDR_HI: read_data = {24'd0, list_addr[39:32]};
             WORD_TABLE_ADDR_LO: read_data = {table_addr[31:6], 6'd0};
             WORD_TABLE_ADDR_HI: read_data = {24'd0, table_addr[39:32]};
-            WORD_RECORDS: read_data = records_copy;
-            WORD_BURSTS: read_data = bursts_copy;
-            WORD_DROPPED: read_data = dropped_copy;
+            WORD_RECORDS: read_data = records_shown;
+            WORD_BURSTS: read_data = bursts_shown;
+            WORD_DROPPED: read_data = dropped_shown;
             default: read_data = 32'd0;
         endcase
     end
@@ -158,7 +177,7 @@ module apb_regs (
             apb_pslverr <= 1'b0;
             apb_prdata <= 32'd0;
         end else if (cmd_waiting) begin
-            if (core_in_reset) begin
+            if (core_blocked) begin
                 cmd_waiting <= 1'b0;
                 apb_pready <= 1'b1;
                 apb_pslverr <= 1'b1;
@@ -180,11 +199,17 @@ module apb_regs (
     always @(posedge pclk) begin
         if (!apb_rst_n) begin
             irq_enable <= 1'b0;
+            irq_overflow_enable <= 1'b0;
+            irq_axi_error_enable <= 1'b0;
             list_addr <= 34'd0;
             table_addr <= 34'd0;
         end else if (start && apb_pwrite) begin
             case (word)
-                WORD_IRQ_EN: irq_enable <= apb_pwdata[0];
+                WORD_IRQ_EN: begin
+                    irq_enable <= apb_pwdata[0];
+                    irq_overflow_enable <= apb_pwdata[1];
+                    irq_axi_error_enable <= apb_pwdata[2];
+                end
                 WORD_LIST_ADDR_LO: list_addr[31:6] <= apb_pwdata[31:6];
                 WORD_LIST_ADDR_HI: list_addr[39:32] <= apb_pwdata[7:0];
                 WORD_TABLE_ADDR_LO: table_addr[31:6] <= apb_pwdata[31:6];
@@ -222,7 +247,7 @@ module apb_regs (
     // an accepted start shows its new state at once, and the next status transfer
     // is dropped because its snapshot may predate the start
     always @(posedge pclk) begin
-        if (!apb_rst_n || core_in_reset) begin
+        if (!apb_rst_n || core_blocked) begin
             state_copy <= 3'd0;
             overflow_copy <= 1'b0;
             axi_error_copy <= 1'b0;
@@ -253,11 +278,16 @@ module apb_regs (
     end
 
     // interrupt
+    // every cause is read from the status copies, so a STATUS read after irq rises shows it
+    wire done_cause = irq_enable && ((state_copy == STATE_DONE1) || (state_copy == STATE_DONE2));
+    wire overflow_cause = irq_overflow_enable && overflow_copy;
+    wire axi_error_cause = irq_axi_error_enable && axi_error_copy;
+
     always @(posedge pclk) begin
         if (!apb_rst_n) begin
             irq <= 1'b0;
         end else begin
-            irq <= irq_enable && ((state_copy == STATE_DONE1) || (state_copy == STATE_DONE2));
+            irq <= done_cause || overflow_cause || axi_error_cause;
         end
     end
 
@@ -266,6 +296,7 @@ module apb_regs (
         .clk                 (clk),
         .core_rst_n          (core_rst_n),
         .core_cdc_rst_n      (core_cdc_rst_n),
+        .core_cross_rst_n    (core_cross_rst_n),
         .apb_in_reset        (apb_in_reset),
         .cmd_request_toggle  (cmd_request_toggle),
         .cmd_hold_code       (cmd_hold_code),
@@ -284,6 +315,7 @@ module apb_regs (
         .clk                   (clk),
         .core_rst_n            (core_rst_n),
         .core_cdc_rst_n        (core_cdc_rst_n),
+        .core_cross_rst_n      (core_cross_rst_n),
         .apb_in_reset          (apb_in_reset),
         .core_state            (core_state),
         .core_overflow         (core_overflow),

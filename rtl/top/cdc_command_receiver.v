@@ -2,6 +2,7 @@ module cdc_command_receiver (
     input  wire         clk,
     input  wire         core_rst_n,
     input  wire         core_cdc_rst_n,
+    input  wire         core_cross_rst_n,
     input  wire         apb_in_reset,
 
     input  wire         cmd_request_toggle,
@@ -21,7 +22,7 @@ module cdc_command_receiver (
     wire request_synced;
     reg  request_seen;
 
-    wire idle = !core_rst_n || apb_in_reset;
+    wire idle = !core_rst_n || !core_cross_rst_n || apb_in_reset;
     wire request_event = !idle && (request_synced != request_seen);
 
     synchronizer u_request_sync (

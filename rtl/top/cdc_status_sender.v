@@ -2,6 +2,7 @@ module cdc_status_sender (
     input  wire         clk,
     input  wire         core_rst_n,
     input  wire         core_cdc_rst_n,
+    input  wire         core_cross_rst_n,
     input  wire         apb_in_reset,
 
     input  wire [2:0]   core_state,
@@ -25,7 +26,7 @@ module cdc_status_sender (
     reg  answer_seen;
     reg  waiting;
 
-    wire idle = !core_rst_n || apb_in_reset;
+    wire idle = !core_rst_n || !core_cross_rst_n || apb_in_reset;
     wire answer_event = !idle && (answer_synced != answer_seen);
     wire send = !idle && !waiting;
 

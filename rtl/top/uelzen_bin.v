@@ -48,23 +48,33 @@ module uelzen_bin (
     // resets
     wire core_rst_n;
     wire core_cdc_rst_n;
+    wire core_cross_rst_n;
+    wire core_port_rst_n;
     wire apb_rst_n;
     wire apb_cdc_rst_n;
+    wire apb_cross_rst_n;
+    wire apb_port_rst_n;
     wire core_in_reset;
+    wire core_reset_shown;
     wire apb_in_reset;
 
     reset_control u_reset_control (
-        .clk            (clk),
-        .pclk           (pclk),
-        .rst_n          (rst_n),
-        .presetn        (presetn),
-        .test_mode      (test_mode),
-        .core_rst_n     (core_rst_n),
-        .core_cdc_rst_n (core_cdc_rst_n),
-        .apb_in_reset   (apb_in_reset),
-        .apb_rst_n      (apb_rst_n),
-        .apb_cdc_rst_n  (apb_cdc_rst_n),
-        .core_in_reset  (core_in_reset)
+        .clk              (clk),
+        .pclk             (pclk),
+        .rst_n            (rst_n),
+        .presetn          (presetn),
+        .test_mode        (test_mode),
+        .core_rst_n       (core_rst_n),
+        .core_cdc_rst_n   (core_cdc_rst_n),
+        .core_cross_rst_n (core_cross_rst_n),
+        .core_port_rst_n  (core_port_rst_n),
+        .apb_in_reset     (apb_in_reset),
+        .apb_rst_n        (apb_rst_n),
+        .apb_cdc_rst_n    (apb_cdc_rst_n),
+        .apb_cross_rst_n  (apb_cross_rst_n),
+        .apb_port_rst_n   (apb_port_rst_n),
+        .core_in_reset    (core_in_reset),
+        .core_reset_shown (core_reset_shown)
     );
 
     wire       front_end_rst_n;
@@ -87,6 +97,19 @@ module uelzen_bin (
         end
     endgenerate
 
+    // core ports
+    // The pin shuts them at once, and the synchronized pin keeps them shut until
+    // the reset has reached the logic behind them, so a short pulse leaves no
+    // transfer of the abandoned pass.
+    wire front_end_prim_ready;
+    wire master_awvalid;
+    wire master_wvalid;
+    wire core_ports_open = rst_n && core_port_rst_n;
+
+    assign prim_ready = front_end_prim_ready && core_ports_open && front_end_rst_n;
+    assign axi_awvalid = master_awvalid && core_ports_open;
+    assign axi_wvalid = master_wvalid && core_ports_open;
+
     // registers and crossings
     wire        core_cmd_valid;
     wire [1:0]  core_cmd_code;
@@ -104,7 +127,10 @@ module uelzen_bin (
         .pclk            (pclk),
         .apb_rst_n       (apb_rst_n),
         .apb_cdc_rst_n   (apb_cdc_rst_n),
+        .apb_cross_rst_n (apb_cross_rst_n),
+        .apb_port_rst_n  (apb_port_rst_n),
         .core_in_reset   (core_in_reset),
+        .core_reset_shown (core_reset_shown),
         .apb_psel        (apb_psel),
         .apb_penable     (apb_penable),
         .apb_pwrite      (apb_pwrite),
@@ -116,8 +142,9 @@ module uelzen_bin (
         .irq             (irq),
         .clk             (clk),
         .core_rst_n      (core_rst_n),
-        .core_cdc_rst_n  (core_cdc_rst_n),
-        .apb_in_reset    (apb_in_reset),
+        .core_cdc_rst_n   (core_cdc_rst_n),
+        .core_cross_rst_n (core_cross_rst_n),
+        .apb_in_reset     (apb_in_reset),
         .core_cmd_valid  (core_cmd_valid),
         .core_cmd_code   (core_cmd_code),
         .core_list_addr  (core_list_addr),
@@ -195,7 +222,7 @@ module uelzen_bin (
         .rst_n       (front_end_rst_n),
         .prim_valid  (prim_valid),
         .prim_data   (prim_data),
-        .prim_ready  (prim_ready),
+        .prim_ready  (front_end_prim_ready),
         .upd0_valid  (lane_valid[0]),
         .upd0_tile   (lane_tile[0]),
         .upd0_id     (lane_id[0]),
@@ -412,7 +439,7 @@ module uelzen_bin (
         .table_ready    (table_ready),
         .table_addr     (table_beat_addr),
         .table_data     (table_beat_data),
-        .axi_awvalid    (axi_awvalid),
+        .axi_awvalid    (master_awvalid),
         .axi_awready    (axi_awready),
         .axi_awaddr     (axi_awaddr),
         .axi_awlen      (axi_awlen),
@@ -423,7 +450,7 @@ module uelzen_bin (
         .axi_awcache    (axi_awcache),
         .axi_awprot     (axi_awprot),
         .axi_awqos      (axi_awqos),
-        .axi_wvalid     (axi_wvalid),
+        .axi_wvalid     (master_wvalid),
         .axi_wready     (axi_wready),
         .axi_wdata      (axi_wdata),
         .axi_wstrb      (axi_wstrb),

@@ -407,10 +407,44 @@ check-flat-timing-fault:
 .PHONY: check-flat-timing-fault
 
 # every check on the final layouts, and every check against its broken input
-checks: check-reset-unknown check-units check-fe-drain check-ir-drop check-ir-sum check-flat-timing \
+# resets in test_mode on the reset control, the register block and the
+# crossings, and on a copy whose crossing ends leave their idle with the
+# handshake alone, where the bench must fail
+TEST_MODE_RESETS := $(CHECKS)/test_mode_resets
+
+# $(call test_mode_resets_run,FOLDER,RTL_ROOT)
+define test_mode_resets_run
+rm -rf $1
+	mkdir -p $1
+	sed -e 's|^\.\./\.\./\.\./rtl/|$2/rtl/|' -e 's|^\.\./apb/|$(CURDIR)/tests/unit/apb/|' \
+	    -e 's|^test_mode_resets_tb|$(CURDIR)/tests/unit/top/test_mode_resets_tb|' tests/unit/top/test_mode_resets.f > $1/files.f
+	status=0; $(call four_state_sim,$1/files.f,test_mode_resets_tb,$1/sim.log) || status=$$?; echo $$status > $1/status
+	tail -n 1 $1/sim.log
+endef
+
+check-test-mode-resets:
+	$(call test_mode_resets_run,$(TEST_MODE_RESETS)/design,$(CURDIR))
+	test "$$(cat $(TEST_MODE_RESETS)/design/status)" = 0
+	tail -n 1 $(TEST_MODE_RESETS)/design/sim.log | grep -Eq '^PASS test_mode_resets: [0-9]+ cases$$'
+
+check-test-mode-resets-fault:
+	rm -rf $(TEST_MODE_RESETS)/fault_rtl
+	mkdir -p $(TEST_MODE_RESETS)/fault_rtl
+	cp -r rtl $(TEST_MODE_RESETS)/fault_rtl/rtl
+	sed -e 's/^\( *assign core_cross_rst_n = \).*/\1!core_reset;/' -e 's/^\( *assign apb_cross_rst_n = \).*/\1!apb_reset;/' \
+	    rtl/top/reset_control.v > $(TEST_MODE_RESETS)/fault_rtl/rtl/top/reset_control.v
+	test "$$(diff rtl/top/reset_control.v $(TEST_MODE_RESETS)/fault_rtl/rtl/top/reset_control.v | grep -c '^>')" = 2
+	$(call test_mode_resets_run,$(TEST_MODE_RESETS)/fault,$(CURDIR)/$(TEST_MODE_RESETS)/fault_rtl)
+	test "$$(cat $(TEST_MODE_RESETS)/fault/status)" != 0
+	tail -n 1 $(TEST_MODE_RESETS)/fault/sim.log | grep -q '^FAIL test_mode_resets'
+	@echo "the test-mode reset bench caught crossing ends that follow the handshake alone"
+
+.PHONY: check-test-mode-resets check-test-mode-resets-fault
+
+checks: check-reset-unknown check-test-mode-resets check-units check-fe-drain check-ir-drop check-ir-sum check-flat-timing \
 	$(foreach level,$(LEVELS),check-scan-$(level) check-floorplan-final-$(level))
 
-check-faults: check-reset-unknown-fault check-units-fault check-fe-drain-fault check-ir-drop-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
+check-faults: check-reset-unknown-fault check-test-mode-resets-fault check-units-fault check-fe-drain-fault check-ir-drop-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
 	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
 
 .PHONY: checks check-faults

@@ -35,6 +35,10 @@ module apb_tb;
 
     logic core_rst_n;
     logic core_cdc_rst_n;
+    logic core_cross_rst_n;
+    logic apb_cross_rst_n;
+    logic apb_port_rst_n;
+    logic core_reset_shown;
     logic apb_in_reset;
     logic apb_rst_n;
     logic apb_cdc_rst_n;
@@ -80,18 +84,26 @@ module apb_tb;
         .presetn        (presetn),
         .test_mode      (test_mode),
         .core_rst_n     (core_rst_n),
-        .core_cdc_rst_n (core_cdc_rst_n),
-        .apb_in_reset   (apb_in_reset),
-        .apb_rst_n      (apb_rst_n),
-        .apb_cdc_rst_n  (apb_cdc_rst_n),
-        .core_in_reset  (core_in_reset)
+        .core_cdc_rst_n   (core_cdc_rst_n),
+        .core_cross_rst_n (core_cross_rst_n),
+        .core_port_rst_n  (),
+        .apb_in_reset     (apb_in_reset),
+        .apb_rst_n        (apb_rst_n),
+        .apb_cdc_rst_n    (apb_cdc_rst_n),
+        .apb_cross_rst_n  (apb_cross_rst_n),
+        .apb_port_rst_n   (apb_port_rst_n),
+        .core_in_reset    (core_in_reset),
+        .core_reset_shown (core_reset_shown)
     );
 
     apb_regs u_regs (
         .pclk            (pclk),
         .apb_rst_n       (apb_rst_n),
         .apb_cdc_rst_n   (apb_cdc_rst_n),
+        .apb_cross_rst_n (apb_cross_rst_n),
+        .apb_port_rst_n  (apb_port_rst_n),
         .core_in_reset   (core_in_reset),
+        .core_reset_shown (core_reset_shown),
         .apb_psel        (apb_psel),
         .apb_penable     (apb_penable),
         .apb_pwrite      (apb_pwrite),
@@ -103,8 +115,9 @@ module apb_tb;
         .irq             (irq),
         .clk             (clk),
         .core_rst_n      (core_rst_n),
-        .core_cdc_rst_n  (core_cdc_rst_n),
-        .apb_in_reset    (apb_in_reset),
+        .core_cdc_rst_n   (core_cdc_rst_n),
+        .core_cross_rst_n (core_cross_rst_n),
+        .apb_in_reset     (apb_in_reset),
         .core_cmd_valid  (core_cmd_valid),
         .core_cmd_code   (core_cmd_code),
         .core_list_addr  (core_list_addr),
@@ -493,7 +506,7 @@ module apb_tb;
         check_read("STATUS after reset", ADDR_STATUS, 32'd0, 1'b0);
         check_read("CMD reads zero", ADDR_CMD, 32'd0, 1'b0);
         check_write("IRQ_EN", ADDR_IRQ_EN, 32'hFFFF_FFFF, 1'b0);
-        check_read("IRQ_EN", ADDR_IRQ_EN, 32'd1, 1'b0);
+        check_read("IRQ_EN", ADDR_IRQ_EN, 32'd7, 1'b0);
         check_write("IRQ_EN clear", ADDR_IRQ_EN, 32'd0, 1'b0);
         check_write("LIST_ADDR_LO", ADDR_LIST_ADDR_LO, 32'hFFFF_FFFF, 1'b0);
         check_read("LIST_ADDR_LO", ADDR_LIST_ADDR_LO, 32'hFFFF_FFC0, 1'b0);

@@ -1,6 +1,6 @@
 ../../../rtl/common/synchronizer.v
 ../../../rtl/common/reset_bypass.v
-../../../rtl/common/reset_synchronizer.v
+../../../rtl/top/pin_view_synchronizer.v
 ../../../rtl/top/reset_control.v
 ../../../rtl/top/apb_regs.v
 ../../../rtl/top/cdc_command_receiver.v
