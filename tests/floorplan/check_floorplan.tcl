@@ -871,7 +871,8 @@ if {![info exists ::env(GRADE)] || $::env(GRADE) eq ""} {
     if {$level eq "uelzen_bin"} {
         lassign $keepout kx0 ky0 kx1 ky1
         lappend obstacles "west channel" [list $fx1 $fy0 $s0x0 $fy1]
-        lappend obstacles "east channel" [list [expr {max($s1x1, $s3x1)}] [expr {min($s1y0, $s3y0)}] $die_x1 [expr {max($s1y1, $s3y1)}]]
+        lappend obstacles "east channel" [list $s1x1 $s1y0 $die_x1 $s1y1]
+        lappend obstacles "east channel" [list $s3x1 $s3y0 $die_x1 $s3y1]
         lappend obstacles "corridor west of the keep-out" [list $s0x1 $ky0 $kx0 $ky1]
         lappend obstacles "corridor east of the keep-out" [list $kx1 $ky0 $s1x0 $ky1]
     }
