@@ -74,6 +74,28 @@ RTL_SOURCES_uelzen_bin = $(call rtl_files,rtl/common rtl/bin_slice rtl/front_end
 RTL_uelzen_bin = $(RTL_SOURCES_uelzen_bin)
 BENCH_FILES = $(wildcard tb/*.sv tb/*.v tb/models/*.v tests/cases/*.hex)
 
+# The bench is locked, so its interrupt cases and its reset cases come as
+# patches, applied to a copy that the top's configurations read. The copy
+# links the RTL, so its file list runs as it stands.
+BENCH_SRC := build/bench_src
+BENCH_PATCHES := eco/bench.patch tests/bench/resets.patch
+
+$(BENCH_SRC)/bench.sha: FORCE
+	$(call hash_inputs,$(BENCH_PATCHES) $(BENCH_FILES) $(wildcard tests/bench/*.sv tests/bench/*.f),)
+
+$(BENCH_SRC)/bench.done: $(BENCH_SRC)/bench.sha
+	rm -rf $(BENCH_SRC)/tb $(BENCH_SRC)/tests $(BENCH_SRC)/rtl
+	mkdir -p $(BENCH_SRC)/tests
+	cp -r tb $(BENCH_SRC)/tb
+	cp -r tests/bench $(BENCH_SRC)/tests/bench
+	$(foreach patch,$(BENCH_PATCHES),patch -p1 -s -d $(BENCH_SRC) --no-backup-if-mismatch < $(patch) &&) true
+	ln -s $(CURDIR)/rtl $(BENCH_SRC)/rtl
+	touch $@
+
+bench-src: $(BENCH_SRC)/bench.done
+
+.PHONY: bench-src
+
 # the top is built around its hardened partitions
 BLACKBOXES_bin_slice :=
 BLACKBOXES_front_end :=
@@ -94,7 +116,7 @@ signoff_whole = mkdir -p build && flock $(SIGNOFF_LOCK) $(call signoff_run,$1)
 include tools/tools.mk
 include tools/sim.mk
 -include flow/pnr.mk
--include flow/eco.mk
+
 -include tests/checks/checks.mk
 -include flow/grade.mk
 
@@ -164,7 +186,7 @@ define early_rules
 $(BUILD)/signoff-$1-early.sha: $$(EARLY_DATABASE_$1) FORCE
 	$$(call hash_inputs,$$(EARLY_DATABASE_$1) $$(EARLY_VIEWS_$1) constraints/$1.func.sdc constraints/$1.shift.sdc signoff/$1$(CONFIG_SUFFIX).toml signoff/$1.limits.toml designs/$1$(CONFIG_SUFFIX).json signoff/pending,$$(EARLY_DATABASE_$1) $(CLOCK_PERIOD_PS))
 
-$(BUILD)/signoff-$1-early/done: $(BUILD)/signoff-$1-early.sha
+$(BUILD)/signoff-$1-early/done: $(BUILD)/signoff-$1-early.sha $(BENCH_SRC)/bench.done
 	$$(call signoff_run,$1) --early $$(EARLY_DATABASE_$1) --out $(BUILD)/signoff-$1-early
 	touch $$@
 
@@ -183,8 +205,8 @@ design-$1:
 endef
 $(foreach level,$(LEVELS),$(eval $(call design_rules,$(level))))
 
-$(BUILD)/signoff-uelzen_bin-bench.sha: FORCE
-	$(call hash_inputs,$(RTL_uelzen_bin) $(BENCH_FILES) designs/uelzen_bin.json signoff/uelzen_bin.toml signoff/uelzen_bin.limits.toml signoff/pending,)
+$(BUILD)/signoff-uelzen_bin-bench.sha: $(BENCH_SRC)/bench.done FORCE
+	$(call hash_inputs,$(RTL_uelzen_bin) $(BENCH_FILES) $(BENCH_PATCHES) designs/uelzen_bin.json signoff/uelzen_bin.toml signoff/uelzen_bin.limits.toml signoff/pending,)
 
 $(BUILD)/signoff-uelzen_bin-bench/done: $(BUILD)/signoff-uelzen_bin-bench.sha
 	$(call signoff_run,uelzen_bin) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-uelzen_bin-bench
@@ -192,11 +214,61 @@ $(BUILD)/signoff-uelzen_bin-bench/done: $(BUILD)/signoff-uelzen_bin-bench.sha
 
 bench: $(BUILD)/signoff-uelzen_bin-bench/done
 
-# the ECO's patched copy with its bench
-eco-bench: eco-src
-	$(call signoff_run,uelzen_bin_eco) --only lock,design,bench --out $(BUILD)/signoff-uelzen_bin_eco-bench
+# The reset cases must fail on the reset logic that the mended RTL replaced:
+# tests/cases/resets_unmended.patch takes the RTL back to release 1.2's, and
+# the grade's old patch then to release 1.3's. The bench runs two-state in
+# Verilator, as sign-off runs it, each case at its release's period.
+BENCH_FAULT := $(BUILD)/checks/bench_fault
+UNMENDED_PATCH := tests/cases/resets_unmended.patch
+BENCH_FAULT_TREES := release_1_2 release_1_3
+BENCH_FAULT_PATCHES_release_1_2 := $(UNMENDED_PATCH)
+BENCH_FAULT_PATCHES_release_1_3 := $(UNMENDED_PATCH) grade/rtl_1200.patch
+BENCH_FAULT_PERIOD_release_1_2 := 0.938
+BENCH_FAULT_PERIOD_release_1_3 := 0.833
+BENCH_FAULT_CASES := core_reset_short status_reset test_mode_handshakes
 
-.PHONY: eco-bench
+define bench_fault_rules
+$(BENCH_FAULT)/$1/obj/bench: $(BENCH_SRC)/bench.done $$(BENCH_FAULT_PATCHES_$1) $$(RTL_uelzen_bin)
+	rm -rf $(BENCH_FAULT)/$1
+	mkdir -p $(BENCH_FAULT)/$1/tests
+	cp -r rtl $(BENCH_FAULT)/$1/rtl
+	$$(foreach patch,$$(BENCH_FAULT_PATCHES_$1),patch -E -p1 -s -d $(BENCH_FAULT)/$1 --no-backup-if-mismatch < $$(patch) &&) true
+	cp -r $(BENCH_SRC)/tb $(BENCH_FAULT)/$1/tb
+	cp -r $(BENCH_SRC)/tests/bench $(BENCH_FAULT)/$1/tests/bench
+	$$(call verilate_bench,$(BENCH_FAULT)/$1/tests/bench/bench.f,$(BENCH_FAULT)/$1/obj,$(BENCH_FAULT)/$1/build.log)
+
+bench-fault-$1: $(BENCH_FAULT)/$1/obj/bench
+	status=0; for case in $(BENCH_FAULT_CASES); do \
+		$$(call bench_run,$$<,+test=$$$$case +period_ns=$$(BENCH_FAULT_PERIOD_$1),$(BENCH_FAULT)/$1/$$$$case.log); \
+		line="$$$$(grep -m 1 '^BENCH' $(BENCH_FAULT)/$1/$$$$case.log || echo 'no verdict')"; \
+		printf '%-22s %s\n' "$$$$case" "$$$$line"; \
+		test "$$$$line" = "BENCH FAIL" || status=1; \
+	done; exit $$$$status
+	@echo "every reset case caught the reset logic of $1"
+
+.PHONY: bench-fault-$1
+endef
+$(foreach tree,$(BENCH_FAULT_TREES),$(eval $(call bench_fault_rules,$(tree))))
+
+bench-fault: $(addprefix bench-fault-,$(BENCH_FAULT_TREES))
+
+# The patch is generated from release 1.2's commit, whose RTL with the
+# interrupt ECO's patch is the reset logic before the mends.
+RELEASE_1_2_COMMIT := 341a8e1
+UNMENDED := $(BUILD)/unmended
+
+unmended-patch:
+	rm -rf $(UNMENDED)
+	mkdir -p $(UNMENDED)/old $(UNMENDED)/new
+	git archive $(RELEASE_1_2_COMMIT) rtl eco/rtl.patch | tar -x -C $(UNMENDED)/old
+	patch -p1 -s -d $(UNMENDED)/old --no-backup-if-mismatch < $(UNMENDED)/old/eco/rtl.patch
+	cp -r rtl $(UNMENDED)/new/rtl
+	{ echo "Generated by make unmended-patch: the reset logic of release 1.2 ($(RELEASE_1_2_COMMIT) with eco/rtl.patch)"; \
+	  echo "against the mended RTL, applied to a copy for the reset cases' fault runs."; \
+	  cd $(UNMENDED) && { diff -ruN new/rtl old/rtl || test $$? = 1; } | sed -E 's/^(---|\+\+\+) ([^\t]+)\t.*/\1 \2/'; } \
+	    > $(UNMENDED_PATCH)
+
+.PHONY: bench-fault unmended-patch
 
 # the reference model against the committed cases
 model:
@@ -206,7 +278,7 @@ model:
 # whole sign-off, partitions before the top, outside CI
 # The layout names each level's final views in LAYOUT_FINAL_<level>.
 define signoff_rules
-signoff-$1: $$(LAYOUT_FINAL_$1)
+signoff-$1: $$(LAYOUT_FINAL_$1) $(BENCH_SRC)/bench.done
 	$$(call signoff_whole,$1)
 .PHONY: signoff-$1
 endef
@@ -214,14 +286,13 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
 
 signoff-uelzen_bin: $(addprefix signoff-,$(PARTITIONS))
 
-# Every level of release 1.1 to GDS and its whole sign-off, the ECO of
-# release 1.2 on its top and the ECO's sign-off, then the project's own checks
-# on the final layouts with the ECO's top, each also against its broken input,
-# and the hand-off views of release 1.2. Every step runs, and the target fails
-# at the end if any failed.
+# Every level to GDS and its whole sign-off, the project's own checks on the
+# final layouts, each also against its broken input, the reset cases against
+# the unmended reset logic, and the hand-off views. Every step runs, and the
+# target fails at the end if any failed.
 signoff:
 	@failed=""; \
-	for step in signoff-uelzen_bin_eco checks-eco check-faults-eco handoff-eco handoff-fault; do \
+	for step in signoff-uelzen_bin checks check-faults bench-fault handoff handoff-fault; do \
 		echo "== $$step"; \
 		$(MAKE) --no-print-directory -k $$step || failed="$$failed $$step"; \
 	done; \
@@ -233,7 +304,7 @@ check-flow: synth
 	for level in $(LEVELS); do python3 tests/flow/cell_mix.py $(BUILD)/$$level/synth/synth.v --max-slvt 35; done
 
 validate:
-	for file in $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level)_1200.toml signoff/$(level).limits.toml) signoff/uelzen_bin_eco.toml; do \
+	for file in $(foreach level,$(LEVELS),signoff/$(level).toml signoff/$(level)_1200.toml signoff/$(level).limits.toml); do \
 		signoff validate $$file; \
 	done
 
@@ -246,7 +317,7 @@ CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
 CI_FLOORPLAN_FAULT ?= check-floorplan-fault-bin_slice
 CI_STEPS = validate model bench synth-bin_slice $(CI_PLACE) equivalence-bin_slice-placed \
 	synth-front_end synth-uelzen_bin early $(CI_FLOORPLAN_CHECK) $(CI_FLOORPLAN_FAULT) \
-	check-units check-units-fault check-fe-drain check-fe-drain-fault eco-bench ci-1200
+	check-units check-units-fault check-test-mode-resets check-test-mode-resets-fault check-fe-drain check-fe-drain-fault ci-1200
 
 ci:
 	@passed=0; failed=""; \

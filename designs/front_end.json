@@ -23,12 +23,12 @@
     "files": [
       "rtl/bin_slice/*.v",
       "rtl/top/*.v",
-      "tb/sram_probe_pkg.sv",
-      "tb/bench_pkg.sv",
-      "tb/apb_master.sv",
-      "tb/axi_write_memory.sv",
-      "tb/record_source.sv",
-      "tb/uelzen_bin_tb.sv"
+      "build/bench_src/tb/sram_probe_pkg.sv",
+      "build/bench_src/tb/bench_pkg.sv",
+      "build/bench_src/tb/apb_master.sv",
+      "build/bench_src/tb/axi_write_memory.sv",
+      "build/bench_src/tb/record_source.sv",
+      "build/bench_src/tb/uelzen_bin_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -22,13 +22,13 @@
     "instance": "dut.u_front_end",
     "files": [
       "rtl/bin_slice/*.v",
-      "build/grade_1200/eco/src/rtl/top/*.v",
-      "build/grade_1200/eco/src/tb/sram_probe_pkg.sv",
-      "build/grade_1200/eco/src/tb/bench_pkg.sv",
-      "build/grade_1200/eco/src/tb/apb_master.sv",
-      "build/grade_1200/eco/src/tb/axi_write_memory.sv",
-      "build/grade_1200/eco/src/tb/record_source.sv",
-      "build/grade_1200/eco/src/tb/uelzen_bin_tb.sv"
+      "rtl/top/*.v",
+      "build/bench_src/tb/sram_probe_pkg.sv",
+      "build/bench_src/tb/bench_pkg.sv",
+      "build/bench_src/tb/apb_master.sv",
+      "build/bench_src/tb/axi_write_memory.sv",
+      "build/bench_src/tb/record_source.sv",
+      "build/bench_src/tb/uelzen_bin_tb.sv"
     ],
     "inc": [],
     "data": [

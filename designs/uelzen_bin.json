@@ -34,12 +34,12 @@
   "bench": {
     "top": "uelzen_bin_tb",
     "files": [
-      "tb/sram_probe_pkg.sv",
-      "tb/bench_pkg.sv",
-      "tb/apb_master.sv",
-      "tb/axi_write_memory.sv",
-      "tb/record_source.sv",
-      "tb/uelzen_bin_tb.sv"
+      "build/bench_src/tb/sram_probe_pkg.sv",
+      "build/bench_src/tb/bench_pkg.sv",
+      "build/bench_src/tb/apb_master.sv",
+      "build/bench_src/tb/axi_write_memory.sv",
+      "build/bench_src/tb/record_source.sv",
+      "build/bench_src/tb/uelzen_bin_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -49,8 +49,8 @@
       "+test=workload",
       "+test=latency",
       "+test=screen",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset +resets",
+      "+test=apb_reset +resets",
       "+test=axi_stress",
       "+test=overflow",
       "+test=same_tile",

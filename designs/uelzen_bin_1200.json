@@ -1,10 +1,10 @@
 {
   "top": "uelzen_bin",
   "files": [
-    "build/grade_1200/eco/src/rtl/common/*.v",
-    "build/grade_1200/eco/src/rtl/front_end/*.v",
-    "build/grade_1200/eco/src/rtl/bin_slice/*.v",
-    "build/grade_1200/eco/src/rtl/top/*.v"
+    "rtl/common/*.v",
+    "rtl/front_end/*.v",
+    "rtl/bin_slice/*.v",
+    "rtl/top/*.v"
   ],
   "inc": [],
   "clocks": [
@@ -34,12 +34,12 @@
   "bench": {
     "top": "uelzen_bin_tb",
     "files": [
-      "build/grade_1200/eco/src/tb/sram_probe_pkg.sv",
-      "build/grade_1200/eco/src/tb/bench_pkg.sv",
-      "build/grade_1200/eco/src/tb/apb_master.sv",
-      "build/grade_1200/eco/src/tb/axi_write_memory.sv",
-      "build/grade_1200/eco/src/tb/record_source.sv",
-      "build/grade_1200/eco/src/tb/uelzen_bin_tb.sv"
+      "build/bench_src/tb/sram_probe_pkg.sv",
+      "build/bench_src/tb/bench_pkg.sv",
+      "build/bench_src/tb/apb_master.sv",
+      "build/bench_src/tb/axi_write_memory.sv",
+      "build/bench_src/tb/record_source.sv",
+      "build/bench_src/tb/uelzen_bin_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -49,8 +49,8 @@
       "+test=workload",
       "+test=latency",
       "+test=screen",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset +resets",
+      "+test=apb_reset +resets",
       "+test=axi_stress",
       "+test=overflow",
       "+test=same_tile",
