@@ -18,7 +18,10 @@ the grade and release 1.2's figures. R40 to R43 are from the review of the
 grade's RTL patch, by a reviewer who read the requirements, the patch with
 the RTL around it, the specification's sections on resets and the top's
 constraints, and who simulated the crossings at 110 to 400 phases of each
-reset.
+reset. R44 to R48 are from the review of the reset mends in both grades, by
+a reviewer who read the requirements, the changed RTL and the
+specification's and plan's text on resets, and who simulated the crossings
+and the whole top in ``test_mode``.
 
 The last column names the testbench run (``+test=`` name), assertion or
 layout run that covers the finding.
@@ -456,6 +459,48 @@ layout run that covers the finding.
      - minor
      - Rewritten as the findings give it.
      - none needed
+   * - R44
+     - In ``test_mode``, with the crossings following the reset handshake, a
+       ``CMD`` write set up on the first ``pclk`` edge after an APB reset of
+       10.5 ns was issued before the handshake had begun; the handshake then
+       cleared its toggle, no answer came and the APB port hung.
+     - serious
+     - The crossing ends stay idle from the pin until the handshake has
+       ended, and a ``CMD`` write waits until then.
+     - test-mode unit bench, CMD after a short APB reset (48 cases);
+       ``make check-test-mode-resets-fault``
+   * - R45
+     - In ``test_mode`` a core reset of 2.2 ``clk`` cycles across a ``CMD``
+       write let the command receiver hand the command to the sequencer after
+       the pin had risen and before the handshake began, so a pass ran after
+       the write had ended with ``apb_pslverr``.
+     - serious
+     - As R44.
+     - test-mode unit bench, short core reset across a CMD (80 cases)
+   * - R46
+     - In ``test_mode`` ``STATUS.core_reset`` follows its own synchronizer,
+       so it reads 0 in the first two cycles after an APB reset inside a
+       core reset, and a core pulse shorter than a ``pclk`` cycle may not
+       show, while the copies are cleared.
+     - minor
+     - Stated in the specification (Resets of one domain); the locked
+       bench's first read after both resets rules out clearing the view to
+       "in reset".
+     - test-mode unit bench, one reset within the other (16 cases)
+   * - R47
+     - The specification still gave the ``test_mode`` port row and the
+       first access after an APB reset as they stood before, and no edge for
+       the ports' valids during a core reset.
+     - minor
+     - Rewritten as the findings give it.
+     - none needed
+   * - R48
+     - Leaving ``test_mode`` while a reset handshake is still under way resets
+       the domain again with both pins high.
+     - minor
+     - Stated: a change of ``test_mode`` resets nothing once the last
+       reset's handshake has ended.
+     - test-mode unit bench, change of test_mode after a reset (6 cases)
 
 The review also found sound: every full window gives each
 slice two updates in different banks, halves and lanes; one forward covers
@@ -497,3 +542,13 @@ The review of the grade's RTL patch found sound: functional mode unchanged
 pin reaches the other domain in functional mode; resets of one domain alone
 in functional mode; long core resets, near-simultaneous releases and
 changes of ``test_mode`` in ``test_mode``; and scan shift.
+
+The review of the reset mends found sound: in functional mode the ports
+closed on the raw pin and kept closed until the internal reset has reached
+the logic behind them, for pulses of two to seven cycles at every phase,
+with a metastable first capture giving only a runt that no edge samples;
+APB transfers shut from the third ``pclk`` edge after ``presetn`` falls;
+``core_reset`` reading 1 only with masked copies; every pin entering the
+other domain through two flops; and the status transfers across a core
+reset, resets of both domains and changes of ``test_mode`` outside a
+handshake in ``test_mode``.

@@ -54,11 +54,11 @@ HANDOFF_VIEWS = $(TOP)/final.gds \
 # release's.
 ifeq ($(GRADE),)
 handoff_constraints = cp constraints/$1.func.sdc constraints/$1.shift.sdc $(HANDOFF)/
-HANDOFF_SOURCE :=
+HANDOFF_SOURCE = "layout flow" "1.066 GHz part with the reset mends, clk 938 ps"
 else
 handoff_constraints = sed 's/^set clk_period 938.0$$/set clk_period $(CLOCK_PERIOD_PS).0/' constraints/$1.func.sdc > $(HANDOFF)/$1.func.sdc && \
     grep -q '^set clk_period $(CLOCK_PERIOD_PS).0$$' $(HANDOFF)/$1.func.sdc && cp constraints/$1.shift.sdc $(HANDOFF)/
-HANDOFF_SOURCE = "layout flow" "release 1.3, the 1.2 GHz grade of release 1.2, clk $(CLOCK_PERIOD_PS) ps"
+HANDOFF_SOURCE = "layout flow" "1.2 GHz grade with spare cells and the reset mends, clk $(CLOCK_PERIOD_PS) ps"
 endif
 HANDOFF_COMMIT = $(shell git rev-parse --short=12 HEAD)$(shell test -z "$$(git status --porcelain --untracked-files=no)" || echo -modified)
 
