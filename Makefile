@@ -312,6 +312,9 @@ validate:
 # Every step runs, and the target fails at the end if any step failed. The
 # slice's early sign-off reads its placed DEF, the other levels their netlists.
 CI_PLACE ?= place-bin_slice
+# CI runs one step at a time, so sign-off's bench and mutants take most cores
+CI_SIGNOFF_CORES ?= 0-11
+CI_SIGNOFF_JOBS ?= 8
 CI_PLACED_DEF ?= $(BUILD)/bin_slice/8_detail_place.def
 CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
 CI_FLOORPLAN_FAULT ?= check-floorplan-fault-bin_slice
@@ -323,7 +326,8 @@ ci:
 	@passed=0; failed=""; \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step EARLY_DATABASE_bin_slice=$(CI_PLACED_DEF); then \
+		if $(MAKE) --no-print-directory $$step EARLY_DATABASE_bin_slice=$(CI_PLACED_DEF) \
+		        SIGNOFF_CORES=$(CI_SIGNOFF_CORES) SIGNOFF_JOBS=$(CI_SIGNOFF_JOBS); then \
 			passed=$$((passed + 1)); \
 		else \
 			failed="$$failed $$step"; \
