@@ -10,7 +10,9 @@ The RTL is frozen at commit ``fdbc411``, the last change that a run called
 for (the front end's constant lane bits, which left ten top endpoints
 unconstrained). Every run from the final round on uses that RTL, and a later
 RTL change needs a reason from a report, a review or a failing test in its
-commit.
+commit. Two such changes followed: release 1.2's interrupt causes, made as
+an ECO and folded into the RTL with the reset mends (``c4440ed``), whose
+failing bench cases the record ``reset_mends`` gives.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +388,23 @@ commit.
      - 0
      - 3,698.1, 494.6, 3,943.0 (flow)
      - ``spares_1200``
+   * - reset mends, 1.066 GHz
+     - all three, the top laid out again
+     - GDS; whole sign-off PASS at every level
+     - +33.9, +50.9, +37.2
+     - 0
+     - +9.8, +10.0, +14.6 (FF)
+     - 0
+     - 0
+     - 3,656.4, 473.1, 3,754.6
+     - ``reset_mends``
+   * - reset mends, 1.2 GHz grade with spare cells
+     - all three, the top laid out again
+     - GDS; whole sign-off PASS at every level
+     - +18.5, +41.2, +24.4
+     - 0
+     - +9.7, +10.2, +13.5 (FF)
+     - 0
+     - 0
+     - 3,640.2, 478.0, 3,844.8
+     - ``reset_mends``
