@@ -211,7 +211,9 @@ CI from a fresh clone of ``5657378`` with an empty home passed all 18 steps
 in 40 minutes, twice its aim: the bench and mutant step alone took 34
 minutes (mutants 1,528 s), because the two runs that carry the reset cases
 take 16 s of the bench's 25 s, and the grade's top sign-off ran beside it on
-the same machine. CI now gives that step twelve cores (``CI_SIGNOFF_CORES``).
+the same machine. CI now gives that step twelve cores (``CI_SIGNOFF_CORES``),
+and CI from a fresh clone of ``0db686b`` with an empty home passed all 18
+steps in 17 minutes.
 
 Open
 ----
