@@ -116,7 +116,6 @@ signoff_whole = mkdir -p build && flock $(SIGNOFF_LOCK) $(call signoff_run,$1)
 include tools/tools.mk
 include tools/sim.mk
 -include flow/pnr.mk
-
 -include tests/checks/checks.mk
 -include flow/grade.mk
 
