@@ -275,7 +275,7 @@ layout run that covers the finding.
        stated.
      - serious
      - ``irq`` is low from the seventh ``pclk`` edge after ``rst_n``
-       falls, and a ``CMD`` write whose setup phase comes while
+       falls at the latest, and a ``CMD`` write whose setup phase comes while
        ``core_reset`` reads 1 ends with ``apb_pslverr``.
      - the bench's monitor (``irq`` low after six ``pclk`` edges of core
        reset, in every run); ``core_reset``: an access in the first cycle

@@ -359,8 +359,9 @@ Software runs the block through the ``CMD`` register.
    slices clear every count, cursor, half total and overflow flag and empty
    their write-combining buffers (128 cycles). ``prim_ready`` rises at most
    150 ``clk`` cycles after the ``pclk`` edge that samples the setup phase of
-   the accepted write. Records are then accepted and counted, until a record
-   with ``last`` is accepted.
+   the accepted write (for a write held after an APB reset, after the hold
+   has ended, at most ten ``pclk`` cycles after ``presetn`` rises). Records
+   are then accepted and counted, until a record with ``last`` is accepted.
 2. When pass one has drained, the scan runs. It reads the eight half totals,
    forms the region offsets, then in 512 steps reads the counts of tile t in
    all four slices, writes their bases as cursors and writes the table beat of
@@ -575,9 +576,9 @@ write, ``STATUS`` shows the new pass, both flags read 0 and the counters
 read 0. A status transfer that arrives on the edge that ends the write is
 dropped, and so is the next one, because its snapshot may predate the
 start. ``core_reset`` is 1 while the APB domain sees the core in reset,
-that is, from the seventh ``pclk`` edge after ``rst_n`` falls until at most
-ten ``pclk`` cycles after it rises. While it is 1 the APB domain's copies of
-the core status are held at their reset values, so every read that shows
+that is, from the seventh ``pclk`` edge after ``rst_n`` falls at the latest
+until at most ten ``pclk`` cycles after it rises. While it is 1 the APB
+domain's copies of the core status are held at their reset values, so every read that shows
 ``core_reset`` 1 shows them too. The next transfer after it carries a
 snapshot taken after the core's reset. After an APB reset the copies hold their reset values
 until the first transfer arrives, which carries a snapshot taken after the
@@ -611,7 +612,7 @@ shows the cause. ``irq`` falls on the ``pclk`` edge that ends the write that
 accepts the next start (which clears both flags and leaves DONE), or the
 write that clears the enable of every cause that holds, and when either
 reset is applied: from the fourth ``pclk`` edge after ``presetn`` falls, and
-from the seventh after ``rst_n`` falls. Setting an enable while its cause
+from the seventh after ``rst_n`` falls at the latest. Setting an enable while its cause
 holds raises ``irq`` on the edge that ends the write. In shift mode ``irq`` and
 ``IRQ_EN`` carry scan data, so both resets must be applied after scan and
 before functional use.
