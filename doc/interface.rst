@@ -671,7 +671,9 @@ reset, so a reset of one domain alone neither replays nor invents a command.
        it copied at the start, so a running pass completes at the right
        addresses. No command is replayed or invented when APB reset ends.
        A ``CMD`` write that the reset cuts after its setup phase starts its
-       pass once or not at all.
+       pass once or not at all. The APB master must drop its transfer when
+       ``presetn`` falls, as a master reset with the domain does. A transfer
+       held across the reset has no specified outcome.
    * - First access after core reset
      - ``prim_ready`` stays low until a start is accepted and its clear has
        ended. The AXI master offers nothing until then.

@@ -171,8 +171,7 @@ it reaches eight only while every evicted line is full. Region ordering makes
 that true for a stream of coherent small primitives, the normal binning
 load. A stream of whole-screen boxes touches every tile of a half between
 two IDs of one tile, so each ID leaves in a beat of its own and pass two
-falls to about one update a cycle (0.995 measured with eight such boxes).
-Fewer boxes reach more, because one box then writes the IDs of several
+falls to about one update a cycle. Fewer boxes reach more, because one box then writes the IDs of several
 neighbouring tiles into one beat. The testbench measures such a case and
 reports it.
 
