@@ -27,6 +27,20 @@ endif
 LEVELS := bin_slice front_end uelzen_bin
 PARTITIONS := bin_slice front_end
 
+# CORES pins every step of a build to one core set, so that two builds can
+# run side by side (make signoff CORES=0-6 & make signoff-1200 CORES=7-12).
+# Without it each kind of step keeps its own default set.
+CORES ?=
+ifneq ($(CORES),)
+SYNTH_CORES := $(CORES)
+PNR_CPUS := $(CORES)
+SIM_CORES := $(CORES)
+EQUIV_CORES := $(CORES)
+EXPORT_CORES := $(CORES)
+CHECK_CORES := $(CORES)
+SIGNOFF_CORES := $(CORES)
+endif
+
 empty :=
 space := $(empty) $(empty)
 comma := ,

@@ -25,13 +25,16 @@ ci-1200:
 
 else
 
-# three syntheses or early sign-off runs side by side, each on cores of its own
+# three syntheses or early sign-off runs side by side, each on cores of its
+# own unless CORES pins the whole build
+ifeq ($(CORES),)
 synth-bin_slice early-bin_slice: SYNTH_CORES = 0-3
 synth-bin_slice early-bin_slice: SIGNOFF_CORES = 0-3
 synth-front_end early-front_end: SYNTH_CORES = 4-7
 synth-front_end early-front_end: SIGNOFF_CORES = 4-7
 synth-uelzen_bin early-uelzen_bin: SYNTH_CORES = 8-11
 synth-uelzen_bin early-uelzen_bin: SIGNOFF_CORES = 8-11
+endif
 
 grade-layout: $(foreach level,$(LEVELS),$(LAYOUT_FINAL_$(level)))
 
