@@ -31,10 +31,11 @@ synthesize = \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	taskset -c $(SYNTH_CORES) gatesyn --run-record $2/run.json tools/synth.tcl
 
-# $(call equivalence_reference,LEVEL,FILE_LIST,FOLDER[,REMOVED_PORTS])
+# $(call equivalence_reference,LEVEL,FILE_LIST,FOLDER[,REMOVED_PORTS[,BLACKBOXES]])
 equivalence_reference = \
 	gatesyn ref --top $1 $(foreach lib,$(SLOW_LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) \
 		$(foreach port,$4,--remove-port $(port)) \
+		$(foreach box,$5,--blackbox $(box)) \
 		--findings $3/in/ref.findings -o $3/in/ref.v -f $2
 
 # $(call placed_netlist,DATABASE,NETLIST,LOG)
