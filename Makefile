@@ -333,7 +333,8 @@ CI_FLOORPLAN_CHECK ?= check-floorplan-bin_slice
 CI_FLOORPLAN_FAULT ?= check-floorplan-fault-bin_slice
 CI_STEPS = validate model bench synth-bin_slice $(CI_PLACE) equivalence-bin_slice-placed \
 	synth-front_end synth-uelzen_bin early $(CI_FLOORPLAN_CHECK) $(CI_FLOORPLAN_FAULT) \
-	check-units check-units-fault check-test-mode-resets check-test-mode-resets-fault check-fe-drain check-fe-drain-fault ci-1200
+	check-units check-units-fault check-test-mode-resets check-test-mode-resets-fault check-mutant-equal check-mutant-equal-fault \
+	check-fe-drain check-fe-drain-fault ci-1200
 
 ci:
 	@passed=0; failed=""; \

@@ -441,10 +441,56 @@ check-test-mode-resets-fault:
 
 .PHONY: check-test-mode-resets check-test-mode-resets-fault
 
-checks: check-reset-unknown check-test-mode-resets check-units check-fe-drain check-ir-drop check-ir-sum check-flat-timing \
+# A survivor of sign-off's mutants that changes no output is proved so here:
+# the mutated RTL is synthesized, and its netlist must equal the design's RTL.
+# The broken gate of the fault run must be found different (1), not left
+# undecided.
+MUTANT_EQUAL := $(CHECKS)/mutant_equal
+MUTANT_EQUAL_CASES := mutant_apb_port_gate
+MUTANT_EQUAL_INPUTS = $(RTL_uelzen_bin) constraints/uelzen_bin.func.sdc tools/synth.tcl tools/eqcheck_top_job.yaml
+
+# $(call mutant_equal_run,CASE)
+define mutant_equal_run
+rm -rf $(MUTANT_EQUAL)/$1
+	mkdir -p $(MUTANT_EQUAL)/$1/synth $(MUTANT_EQUAL)/$1/in
+	cp -r rtl $(MUTANT_EQUAL)/$1/rtl
+	patch -p1 -s -d $(MUTANT_EQUAL)/$1 --no-backup-if-mismatch < tests/cases/$1.patch
+	printf '%s\n' $(addprefix $(MUTANT_EQUAL)/$1/,$(RTL_uelzen_bin)) > $(MUTANT_EQUAL)/$1/mutated.f
+	$(call synthesize,uelzen_bin,$(MUTANT_EQUAL)/$1/synth,$(MUTANT_EQUAL)/$1/mutated.f,$(BLACKBOXES_uelzen_bin),$(RESETS_uelzen_bin),$(DONT_USE_uelzen_bin)) \
+	    > $(MUTANT_EQUAL)/$1/synth.log 2>&1 || { tail -n 30 $(MUTANT_EQUAL)/$1/synth.log; exit 1; }
+	printf '%s\n' $(RTL_uelzen_bin) > $(MUTANT_EQUAL)/$1/design.f
+	$(call equivalence_reference,uelzen_bin,$(MUTANT_EQUAL)/$1/design.f,$(MUTANT_EQUAL)/$1,,$(BLACKBOXES_uelzen_bin)) \
+	    > $(MUTANT_EQUAL)/$1/reference.log 2>&1 || { tail -n 30 $(MUTANT_EQUAL)/$1/reference.log; exit 1; }
+	cp $(MUTANT_EQUAL)/$1/synth/synth.v $(MUTANT_EQUAL)/$1/in/netlist.v
+	cp -r $(MUTANT_EQUAL)/$1/synth/stages $(MUTANT_EQUAL)/$1/in/stages
+	$(call equivalence_job,uelzen_bin,$(MUTANT_EQUAL)/$1,eqcheck_top_job.yaml)
+	status=0; $(call equivalence,$(MUTANT_EQUAL)/$1) > $(MUTANT_EQUAL)/$1/run.log 2>&1 || status=$$?; \
+	    echo $$status > $(MUTANT_EQUAL)/$1/status; tail -n 1 $(MUTANT_EQUAL)/$1/run.log
+endef
+
+define mutant_equal_rules
+check-mutant-equal-$1: $(MUTANT_EQUAL_INPUTS) tests/cases/$1.patch
+	$$(call mutant_equal_run,$1)
+	test "$$$$(cat $(MUTANT_EQUAL)/$1/status)" = 0
+	@echo "PASS mutant_equal $1: the mutated top equals the design"
+
+.PHONY: check-mutant-equal-$1
+endef
+$(foreach case,$(MUTANT_EQUAL_CASES),$(eval $(call mutant_equal_rules,$(case))))
+
+check-mutant-equal: $(addprefix check-mutant-equal-,$(MUTANT_EQUAL_CASES))
+
+check-mutant-equal-fault: $(MUTANT_EQUAL_INPUTS) tests/cases/apb_port_gate_broken.patch
+	$(call mutant_equal_run,apb_port_gate_broken)
+	test "$$(cat $(MUTANT_EQUAL)/apb_port_gate_broken/status)" = 1
+	@echo "the equivalence found the broken APB port gate different"
+
+.PHONY: check-mutant-equal check-mutant-equal-fault
+
+checks: check-reset-unknown check-test-mode-resets check-mutant-equal check-units check-fe-drain check-ir-drop check-ir-sum check-flat-timing \
 	$(foreach level,$(LEVELS),check-scan-$(level) check-floorplan-final-$(level))
 
-check-faults: check-reset-unknown-fault check-test-mode-resets-fault check-units-fault check-fe-drain-fault check-ir-drop-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
+check-faults: check-reset-unknown-fault check-test-mode-resets-fault check-mutant-equal-fault check-units-fault check-fe-drain-fault check-ir-drop-fault check-ir-sum-fault check-scan-fault check-flat-timing-fault \
 	$(foreach level,$(LEVELS),check-floorplan-final-fault-$(level))
 
 .PHONY: checks check-faults
