@@ -408,3 +408,25 @@ failing bench cases the record ``reset_mends`` gives.
      - 0
      - 3,640.2, 478.0, 3,844.8
      - ``reset_mends``
+   * - clean build of ``bc816fe``, 1.066 GHz
+     - all three, from an empty build folder
+     - GDS; whole sign-off PASS at every level, layouts equal to the
+       working build's
+     - +33.9, +50.9, +37.2
+     - 0
+     - +9.8, +10.0, +14.6 (FF)
+     - 0
+     - 0
+     - 3,656.4, 473.1, 3,754.6
+     - ``clean_build``
+   * - clean build of ``bc816fe``, 1.2 GHz grade with spare cells
+     - all three, from an empty build folder
+     - GDS; whole sign-off PASS at every level, layouts equal to the
+       working build's
+     - +18.5, +41.2, +24.4
+     - 0
+     - +9.7, +10.2, +13.5 (FF)
+     - 0
+     - 0
+     - 3,640.2, 478.0, 3,844.8
+     - ``clean_build``
