@@ -221,8 +221,9 @@ Open
 Two mutants of the new reset logic survive the top's bench. ``apb_reset``
 stuck at 0 in the APB port's gate changes nothing: in functional mode the
 APB logic's own reset already holds every transfer, so the term is
-redundant and the mutant equal to the design; it stays until the next
-change of the top's RTL. ``core_cross_started`` inverted ends the
+redundant and the mutant equal to the design. The own check
+``check-mutant-equal``, added after these runs, proves the mutated top
+equal to the design. ``core_cross_started`` inverted ends the
 crossings' idle before the handshake in ``test_mode``; the top bench has no
 short core reset across a ``CMD`` write in ``test_mode``, which the
 test-mode unit bench has and which its fault run shows failing, so the top
