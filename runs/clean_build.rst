@@ -36,8 +36,8 @@ Each of the six final DEFs has the SHA-256 of the working build's, and the
 level's figures with those recorded from the working build in
 ``runs/signoff.csv``, within its tolerances, and passed at all six. Every
 figure of the six reports, run times aside, equals that of the working
-build's reports, so the targets tables of the README and the runs table hold for this
-build. The report excerpts in ``signoff/reports/`` come from this build.
+build's reports, so the targets tables of the README and the runs table
+hold for this build. The report excerpts in ``signoff/reports/`` come from this build.
 
 Every own check and its fault run passed on both grades' final layouts, with
 the figures of the working build:
